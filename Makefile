@@ -26,7 +26,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl $(SDC)
 
-.PHONY: cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -41,7 +41,7 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,scan,$(RESULTS_DIR)/2_floorplan.odb flow/scan.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,pdn,$(RESULTS_DIR)/2_scan.odb flow/pdn.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,place,$(RESULTS_DIR)/2_pdn.odb flow/place.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,place,$(RESULTS_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(STAGE_COMMON)))
 
 # Synthesis with ORFS
 synth: $(SYNTH_NETLIST)
@@ -75,8 +75,16 @@ $(eval $(call stamp,drt,$(RESULTS_DIR)/5_1_grt.odb flow/drt.tcl $(STAGE_COMMON))
 $(eval $(call stamp,finish,$(RESULTS_DIR)/5_2_route.odb flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
 
 cts: $(RESULTS_DIR)/4_cts.odb
-$(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS_DIR)/3_place.odb
+$(RESULTS_DIR)/4_cts_func.odb: $(STAMPS)/cts.sha $(RESULTS_DIR)/3_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# Hold repair in the shift and BIST modes, a session each
+$(eval $(call stamp,modes,$(RESULTS_DIR)/4_cts_func.odb flow/mode_repair.tcl $(STAGE_COMMON)))
+$(RESULTS_DIR)/4_cts.odb: $(STAMPS)/modes.sha $(RESULTS_DIR)/4_cts_func.odb
+	REPAIR_MODE=shift REPAIR_INPUT=$(RESULTS_DIR)/4_cts_func.odb REPAIR_OUTPUT=$(RESULTS_DIR)/4_cts_shift.odb \
+	  $(OPENROAD) flow/mode_repair.tcl 2>&1 | tee $(LOGS)/4_cts_shift.log
+	REPAIR_MODE=bist REPAIR_INPUT=$(RESULTS_DIR)/4_cts_shift.odb REPAIR_OUTPUT=$@ \
+	  $(OPENROAD) flow/mode_repair.tcl 2>&1 | tee $(LOGS)/4_cts_bist.log
 
 grt: $(RESULTS_DIR)/5_1_grt.odb
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS_DIR)/4_cts.odb
@@ -86,9 +94,11 @@ drt: $(RESULTS_DIR)/5_2_route.odb
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/drt.sha $(RESULTS_DIR)/5_1_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-finish: $(RESULTS_DIR)/6_final.gds
-$(RESULTS_DIR)/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_2_route.odb
+finish: $(RESULTS_DIR)/final/6_final.gds
+$(RESULTS_DIR)/final/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_2_route.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+	mkdir -p $(RESULTS_DIR)/final
+	cd $(RESULTS_DIR) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef final/ && cp 6_final.gds final/6_final.gds
 
 # Clock insertion and skew, one corner a session
 STAGE ?= 4_cts
@@ -130,3 +140,20 @@ tcl:
 formal:
 	mkdir -p build/formal
 	cd tests/formal && timeout 3600 sby -f -d $(ROOT)/build/formal/pdr line_fifo.sby pdr
+
+# Own sign-off checks on the final views
+check-pad-ring: $(RESULTS_DIR)/final/6_final.gds
+	mkdir -p $(LOGS) && $(OPENROAD) scripts/check_pad_ring.tcl 2>&1 | tee $(LOGS)/check_pad_ring.log
+
+check-utilization: $(RESULTS_DIR)/2_floorplan.odb
+	mkdir -p $(LOGS) && $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(LOGS)/check_utilization.log
+
+check-tm2-br: $(RESULTS_DIR)/final/6_final.gds
+	mkdir -p $(LOGS) $(REPORTS_DIR) && klayout -b -r scripts/check_tm2_br.py -rd gds=$(RESULTS_DIR)/final/6_final.gds \
+	  -rd report=$(REPORTS_DIR)/check_tm2_br.txt 2>&1 | tee $(LOGS)/check_tm2_br.log
+
+check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
+	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
+
+test-own-checks:
+	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree; do tests/cases/$$case/run.sh || exit 1; done

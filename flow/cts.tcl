@@ -56,11 +56,13 @@ foreach iterm [$core_root getITerms] {
 }
 puts "clock roots: [$core_root getName] [$line_root getName] [$spi_root getName], gated [lmap net $gated_roots {$net getName}]"
 
-# Take the macros' clock pins off their nets
+# Take the macros' functional clock pins off their net
 # The tree builder gives macros a tree of their own, clocked well apart from the registers, so the
-# pins are hung on the register tree's leaves once it is built.
+# pins are hung on the register tree's leaves once it is built. The BIST clock pins stay on the
+# gated clock and get their own branches there, because the BIST registers' leaves lie far from
+# most macros and a pin hung on one of them saw a 1.2 ns wire.
 set macro_pins {}
-foreach net [concat [list $core_root] $gated_roots] {
+foreach net [list $core_root] {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend macro_pins [list $iterm [$net getName]]
@@ -470,4 +472,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 report_clock_skew >> $reports/4_cts_timing.rpt
 report_design_area
 
-save_stage $results/4_cts.odb
+save_stage $results/4_cts_func.odb

@@ -17,9 +17,9 @@ if {![grt::have_routes]} {
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Pin the router's threads
-# The router's result depends on its thread count, so a run keeps exactly 4 threads (at most 8)
-# whatever the machine has.
-set threads [expr {min($::env(NUM_CORES), 4)}]
+# The router's result depends on its thread count, so a run keeps exactly 8 threads whatever the
+# machine has.
+set threads 8
 set_thread_count $threads
 puts "detailed routing on $threads threads"
 

@@ -21,8 +21,11 @@ set_placement_padding -global -left 1 -right 1
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1 -force_center_initial_place
-estimate_parasitics -placement
 puts "global placement took [expr {[clock seconds] - $start}] s"
+
+# Stitch the scan chains by location
+source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
 # Free the scan enable meanwhile, because the resizer leaves a net under case analysis unbuffered,

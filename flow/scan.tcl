@@ -33,6 +33,7 @@ if {$enable eq "NULL"} {
 set tied 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match *u_select_seen [$inst getName]]} continue
   set q [$inst findITerm Q]
   if {[$q getNet] eq "NULL"} {
     set q [$inst findITerm Q_N]

@@ -43,7 +43,5 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port groups
-set rx_inputs  [get_ports {rx_data[*] rx_frame}]
-set tx_outputs [get_ports {tx_data[*] tx_frame}]
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set spi_output [get_ports spi_miso]

@@ -331,6 +331,164 @@ foreach inst $cells {
 }
 check [expr {$scan > 0 && [llength $plain] == 0}] "every flop is a scan flop ($scan scan, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}])"
 
+# Scan chains, traced from each rx_data pad through the scan pins
+# Buffers and inverters that repair puts on a chain are passed through, and an inverter flips the
+# chain's polarity, which the shift simulation covers.
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend pins $iterm }
+  }
+  return $pins
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc is_repeater {master} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+}
+
+# Find the clock root of a flop through the tree's buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return NULL }
+    if {![is_repeater [$driver getMaster]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+set chains {}
+set chained [dict create]
+set chain_faults {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set pad [$block findInst u_pads.u_pad_rx_data_$bit]
+  if {$pad eq "NULL"} {
+    lappend chain_faults "rx_data\[$bit\] pad missing"
+    continue
+  }
+
+  # Walk from the pad to the first scan input
+  set frontier [list [[$pad findITerm p2c] getNet]]
+  set head NULL
+  set steps 0
+  while {[llength $frontier] && $head eq "NULL" && $steps < 1000} {
+    incr steps
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [load_pins $net] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        set head $inst
+      } elseif {[is_repeater [$inst getMaster]] || [string match scan_in_gate_* [$inst getName]]} {
+        lappend frontier [output_net $inst]
+      }
+    }
+  }
+  if {$head eq "NULL"} {
+    lappend chain_faults "rx_data\[$bit\] reaches no scan input"
+    continue
+  }
+
+  # Follow the chain to the scan output mux
+  set chain {}
+  set inst $head
+  set tail_pin NULL
+  while {$inst ne "NULL" && [llength $chain] < 5000} {
+    lappend chain $inst
+    dict incr chained [$inst getName]
+    set next NULL
+    set frontier [list [[$inst findITerm Q] getNet]]
+    set seen 0
+    while {[llength $frontier] && $next eq "NULL" && $seen < 200} {
+      incr seen
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [load_pins $net] {
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+          set next $load
+        } elseif {[string match scan_out_gate_* [$load getName]]} {
+          set tail_pin $iterm
+        } elseif {[is_repeater [$load getMaster]]} {
+          lappend frontier [output_net $load]
+        }
+      }
+    }
+    if {$tail_pin ne "NULL"} break
+    set inst $next
+  }
+
+  # Check the chain's end, its clock domain and its output pin
+  set tail [lindex $chain end]
+  set out_ok 0
+  if {$tail_pin ne "NULL"} {
+    set mux_net NULL
+    set gate_net [output_net [$tail_pin getInst]]
+    for {set depth 0} {$depth < 16 && $gate_net ne "NULL" && $mux_net eq "NULL"} {incr depth} {
+      set next_net NULL
+      foreach iterm [load_pins $gate_net] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A1" && [string match sg13g2_mux2_* [[$load getMaster] getName]]} { set mux_net [output_net $load] }
+        if {[is_repeater [$load getMaster]]} { set next_net [output_net $load] }
+      }
+      set gate_net $next_net
+    }
+    for {set depth 0} {$depth < 16 && $mux_net ne "NULL"} {incr depth} {
+      set next_net NULL
+      foreach iterm [load_pins $mux_net] {
+        if {[[$iterm getInst] getName] eq "u_pads.u_pad_tx_data_$bit" && [[$iterm getMTerm] getName] eq "c2p"} { set out_ok 1 }
+        if {[is_repeater [[$iterm getInst] getMaster]]} { set next_net [output_net [$iterm getInst]] }
+      }
+      if {$out_ok} break
+      set mux_net $next_net
+    }
+  }
+  if {!$out_ok} { lappend chain_faults "chain $bit does not end on tx_data\[$bit\]" }
+  if {[string match *stage1_q* [$tail getName]]} { lappend chain_faults "chain $bit ends on the synchronizer stage [$tail getName]" }
+  set roots [lsort -unique [lmap flop $chain {clock_root $flop}]]
+  if {[llength $roots] != 1} { lappend chain_faults "chain $bit spans clock roots $roots" }
+  lappend chains [list $bit [llength $chain] $roots]
+}
+
+# Every scan flop but the select flag sits in exactly one chain, with its enable on scan_en
+set enable [[[$block findInst u_pads.u_pad_scan_en] findITerm p2c] getNet]
+set unchained 0
+set repeated 0
+set loose_enables 0
+foreach inst $cells {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match *u_select_seen [$inst getName]]} continue
+  set count [expr {[dict exists $chained [$inst getName]] ? [dict get $chained [$inst getName]] : 0}]
+  if {$count == 0} { incr unchained }
+  if {$count > 1} { incr repeated }
+  set net [[$inst findITerm SCE] getNet]
+  while {$net ne "NULL" && $net ne $enable} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![is_repeater [$driver getMaster]]} { set net NULL; break }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL"} { incr loose_enables }
+}
+set lengths [lmap chain $chains {lindex $chain 1}]
+check [expr {[llength $chains] >= 1 && [llength $chains] <= 16 && ![llength $chain_faults]}] \
+  "scan chains run from rx_data to tx_data, one clock domain each, none ending on a first stage ([llength $chains] chains, lengths $lengths[expr {[llength $chain_faults] ? "; [lrange $chain_faults 0 5]" : ""}])"
+check [expr {$unchained == 0 && $repeated == 0}] "every scan flop is in exactly one chain ($unchained left out, $repeated in two)"
+check [expr {$loose_enables == 0}] "every scan enable is driven from scan_en ($loose_enables not)"
+
 # Supply layers: TopMetal1 and TopMetal2 carry only the grid, and signals stay on Metal1 to Metal5
 set top_signal {}
 foreach net [$block getNets] {

@@ -92,6 +92,13 @@ from = ["rst_n", "u_core.u_regs.datapath_reset", "u_core.u_regs.line_reset"]
 modes = ["shift"]
 reason = "In scan mode every reset_sync is bypassed and rst_n drives the resets directly, as scan shift needs."
 
+# Scan chains stitched at placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_en"]
+stage = "layout"
+reason = "The placement stitches 16 scan chains by location: scan_en, unread in the RTL, drives every scan enable, each chain starts at rx_data[k] through an AND gate with scan_mode and ends at the scan output mux of tx_data[k] through another. Functional mode holds both test pins low."
+
 # Planted faults
 [[fault]]
 patch = "tests/faults/stall_every_100.patch"

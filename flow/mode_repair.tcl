@@ -1,0 +1,64 @@
+# Shapinsay-FGX hold repair in the test modes
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set mode $::env(REPAIR_MODE)
+set reports $::env(REPORTS_DIR)
+
+# Read the tree in one test mode
+# OpenSTA keeps one set of constraints a session, so each mode is repaired in a session of its own
+# and the functional figures are taken again afterwards.
+load_views
+read_db $::env(REPAIR_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left 1 -right 1
+estimate_parasitics -placement
+
+# Leave the transmit outputs to the clock report
+set tx_delays [get_cells -quiet tx_delay_*]
+if {[llength $tx_delays]} {
+  set_dont_touch $tx_delays
+}
+if {$mode eq "shift"} {
+  set_false_path -to [get_ports tx_frame]
+} else {
+  set_false_path -to [get_ports {tx_data[*] tx_frame}]
+}
+
+proc slack {scene side} {
+  return [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+}
+proc report_slacks {label} {
+  global mode
+  set lines {}
+  foreach scene {slow fast} {
+    lappend lines "$mode $label $scene: setup wns [slack $scene max] ns, hold wns [slack $scene min] ns"
+  }
+  foreach line $lines { puts $line }
+  return $lines
+}
+set summary [report_slacks "before repair"]
+
+# Repair setup, then hold
+# In shift mode rst_n reaches every register through the reset bypass, so its buffer tree must
+# meet the 5 ns bound on asynchronous inputs there too.
+set before [llength [[ord::get_db_block] getInsts]]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+detailed_placement
+check_placement -verbose -report_file_name $reports/4_cts_${mode}_check.rpt
+global_connect
+estimate_parasitics -placement
+set summary [concat $summary [report_slacks "after repair"]]
+lappend summary "$mode cells added by repair: $added"
+
+set timing [open $reports/4_cts_$mode.rpt w]
+foreach line $summary { puts $timing $line }
+close $timing
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $reports/4_cts_$mode.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 >> $reports/4_cts_$mode.rpt
+
+save_stage $::env(REPAIR_OUTPUT)

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Clock tree check on the CTS database and on a copy with one register clocked late
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+work=build/tests/check_clock_tree
+cts=build/shapinsay/4_cts.odb
+mkdir -p "$work"
+
+if [ ! -f "$cts" ]; then
+    echo "FAIL: $cts is missing; run make cts first"
+    exit 1
+fi
+cp "$cts" "$work/cts.odb"
+
+# Put four delay cells ahead of the clock pin of the first core_clk register by name, macros aside
+echo "writing $work/late_register.odb"
+cat > "$work/delay.tcl" <<'TCL'
+source $::env(PROJECT_ROOT)/flow/load.tcl
+load_views
+read_db $::env(WORK)/cts.odb
+read_stage_sdc
+foreach name [lsort [lmap pin [all_registers -clock [get_clocks core_clk] -clock_pins] {get_full_name $pin}]] {
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {![[$inst getMaster] isBlock]} {
+    set pin $name
+    break
+  }
+}
+for {set i 0} {$i < 4} {incr i} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -buffer_name skew_delay_$i -net_name skew_delay_${i}_net
+}
+puts "delayed $pin"
+write_db $::env(WORK)/late_register.odb
+TCL
+if ! WORK="$PWD/$work" make -s tcl SCRIPT="$work/delay.tcl" > "$work/delay.log" 2>&1; then
+    cat "$work/delay.log"
+    echo "FAIL: the delayed copy was not written (see $work/delay.log)"
+    exit 1
+fi
+pin=$(sed -n 's/^delayed //p' "$work/delay.log")
+echo "delayed $pin"
+
+# Check the CTS copy, which must pass at both corners
+echo "checking the CTS database"
+if ! CHECK_LOG_DIR=$work/cts scripts/check_clock_tree.sh "$work/cts.odb" > "$work/cts.log" 2>&1; then
+    cat "$work/cts.log"
+    echo "FAIL: the CTS database fails the clock tree check"
+    exit 1
+fi
+grep -E 'core_clk insertion|^PASS check_clock_tree$' "$work/cts.log"
+
+# Check the delayed copy, which must fail on skew at both corners with that register the latest sink
+echo "checking the late register"
+if CHECK_LOG_DIR=$work/late scripts/check_clock_tree.sh "$work/late_register.odb" > "$work/late_register.log" 2>&1; then
+    cat "$work/late_register.log"
+    echo "FAIL: the late register passes the clock tree check"
+    exit 1
+fi
+grep -E '^finding|^FAIL' "$work/late_register.log"
+failed=0
+for corner in slow fast; do
+    if ! grep -F "to $pin)" "$work/late_register.log" | grep -qE "^finding: core_clk skew [0-9.]+ ns at $corner exceeds 0.7 ns"; then
+        echo "FAIL: no skew finding at $corner ending at $pin"
+        failed=1
+    fi
+done
+if ! grep -qE '^FAIL check_clock_tree: [0-9]+ findings$' "$work/late_register.log"; then
+    echo "FAIL: the wrapper gave no FAIL verdict"
+    failed=1
+fi
+if [ "$failed" -ne 0 ]; then
+    exit 1
+fi
+echo "pass: the late register fails the check on skew at both corners"
