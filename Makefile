@@ -26,7 +26,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl $(SDC)
 
-.PHONY: check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -156,4 +156,24 @@ check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
 	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
 
 test-own-checks:
-	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree; do tests/cases/$$case/run.sh || exit 1; done
+	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree scan_shift four_state; do tests/cases/$$case/run.sh || exit 1; done
+
+# Own checks in one list, each run even when another fails
+own-checks:
+	scripts/own_checks.sh
+
+# Full sign-off from a clean checkout: the chip to GDS, the sign-off command, then the own checks
+signoff: finish
+	status=0; \
+	signoff run signoff/shapinsay.toml --out build/signoff/shapinsay 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
+	exit $$status
+
+# Gate-level runs on the final netlist
+$(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb: $(RESULTS_DIR)/final/6_final.gds
+
+scan-shift: $(RESULTS_DIR)/final/6_final.v
+	mkdir -p $(LOGS) && scripts/scan_shift.sh $(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift.log
+
+four-state: $(RESULTS_DIR)/final/6_final.v
+	mkdir -p $(LOGS) && scripts/four_state.sh $(RESULTS_DIR)/final/6_final.v 2>&1 | tee $(LOGS)/four_state.log

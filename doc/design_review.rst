@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work started, and a
      - The transmit calendar cannot mark an egress position as unused, so unused positions copy a customer's payload and spoil the vote of sub-slot 0.
      - medium
      - A provisioning bit for each egress sub-slot (``TX_PROV``), kept through a datapath reset. Positions of an unprovisioned sub-slot send idle and raise no alarm.
-     - run ``provision``
+     - run ``remap`` (100 of 256 egress sub-slots provisioned)
    * - S4
      - An SPI context read issued on the edge on which port B writes the same sub-slot returns undefined data.
      - medium

@@ -29,8 +29,20 @@ Every result is built from the committed files into ``build/shapinsay/``. A stag
      - all of the above and ``scripts/check_floorplan.tcl``
    * - ``make early``
      - early sign-off of ``3_place.odb`` into ``build/signoff/early``
+   * - ``make cts``
+     - ``4_cts.odb``: core clock trunk and trees, hold repair in the functional, shift and BIST modes
+   * - ``make grt``
+     - ``5_1_grt.odb``: global route, repair, antenna diodes and fill cells
+   * - ``make drt``
+     - ``5_2_route.odb``: detailed route on 8 threads, with antenna rounds
+   * - ``make finish``
+     - ``final/``: database, DEF, netlist, parasitics and the sealed, filled GDS
+   * - ``make own-checks``
+     - the project's own checks on the final views (below)
+   * - ``make signoff``
+     - everything above, the sign-off command into ``build/signoff/shapinsay`` and the own checks
 
-The thread count is ``NUM_CORES`` (4 unless you set it). The settings of every stage are in ``flow/config.mk``.
+The thread count is ``NUM_CORES`` (4 unless you set it), except in detailed routing, whose result depends on its thread count and which always runs on 8. The settings of every stage are in ``flow/config.mk``.
 
 The placement stage fails when ``check_setup`` finds an unconstrained endpoint (``rst_n`` and the forwarded clock port ``tx_clk`` aside), when a constraint names an object that does not exist, when ``check_placement`` finds a violation, or when a supply pin is left off the grid. ``scripts/check_floorplan.tcl`` then holds the placed design to the floorplan and scan plan below. It holds the pad counts per side (18, 18, 9 and 16), the groups and their turned pads, the spread of the supplies, the macro places and channel widths within 5 um, and the starting utilization. Its test case (``tests/cases/check_floorplan/run.sh``) turns ``u_abuf0`` half a turn in a copy of the placed DEF and expects exactly the two findings in ``rotated_macro.expected``.
 
@@ -216,4 +228,45 @@ That leaves a margin of about three to the limit for current that gathers in the
 Scan
 ----
 
-Every flip-flop is replaced by its scan twin before the grid is built, because ``scan_replace`` crashes on IHP once the grid exists. Each scan enable is tied to the ``scan_en`` pad, and each scan input to its own flop's output, so that no pin floats until the chains are stitched. The chains will end at the ``tx_data`` output multiplexers (``u_scan_out``), whose scan inputs the RTL ties low.
+Every flip-flop is replaced by its scan twin before the grid is built, because ``scan_replace`` crashes on IHP once the grid exists. Each scan enable is tied to the ``scan_en`` pad, and each scan input to its own flop's output, so that no pin floats until the chains are stitched.
+
+The chains are stitched right after global placement (``flow/scan_stitch.tcl``), before any repair, so that the resizer buffers the chain nets. The chain numbers are fixed by clock domain: 0 to 10 on ``core_clk``, 11 and 12 on the BIST clock, 13 on ``spi_sck`` and 14 and 15 on the line clock. A domain's registers are cut into as many equal vertical slabs as it has chains, and each slab is walked in 20 um bands, west to east and back. A synchronizer's first stage is always followed by its own second stage, so no chain ends on one. Chain k starts at ``rx_data[k]`` and ends at the scan input of the ``tx_data[k]`` output multiplexer, each through an AND gate with ``scan_mode``. The functional and BIST modes hold ``scan_mode`` low, so these gates keep every scan port path out of their timing, which would otherwise cross from ``line_clk`` into ``core_clk`` with the receive budget of 4.5 ns against a 5 ns bound.
+
+Shift mode (``flow/shapinsay_shift.sdc``) times each scan pin against its chain's clock with the 10 ns budgets of the specification, and the three clocks as one tester clock of 40 ns. The clock tree stage repairs setup and hold in shift and BIST mode, each in a session of its own, after the functional repair. In shift mode ``rst_n`` reaches every register through the reset bypass, so its buffer tree must meet the 5 ns bound on asynchronous inputs there.
+
+``scripts/check_floorplan.tcl`` traces each chain from its ``rx_data`` pad to its ``tx_data`` pad and checks that it stays in one clock domain, does not end on a first stage, and that every scan register but the SPI select flag is in exactly one chain. Its test case also cuts one register out of its chain in a copy of the DEF and expects both chain checks to fail.
+
+Own checks
+----------
+
+Sign-off itself is the ``signoff`` command. These scripts cover the targets that it does not measure, and each has a test case under ``tests/cases`` that gives it a bad input and expects it to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - holds
+   * - ``make check-utilization``
+     - ``scripts/check_utilization.tcl``
+     - square core, starting utilization within 52% to 54% of the core area
+   * - ``make check-pad-ring``
+     - ``scripts/check_pad_ring.tcl``
+     - 61 pads, each on its planned side, a VDD and a VSS pad on every side, ``core_clk`` nearest the southwest corner
+   * - ``make check-tm2-br``
+     - ``scripts/check_tm2_br.py``
+     - TopMetal2 lines over 5 um wide keep 5 um from TopMetal2 beside them for over 50 um, in the final GDS
+   * - ``make check-clock-tree``
+     - ``scripts/check_clock_tree.sh``
+     - core clock insertion from the pad at most 3.5 ns and skew at most 0.7 ns, at the slow and the fast corner, one corner a session
+   * - ``make scan-shift``
+     - ``scripts/scan_shift.sh``
+     - every chain of the final netlist shifts a random pattern, all ones and all zeros through exactly its length
+   * - ``make four-state``
+     - ``scripts/four_state.sh``
+     - no chip output is unknown after ``rst_n`` in an Icarus run of the final netlist
+   * - ``make ir-map``
+     - ``scripts/ir_map.sh``
+     - static drop at 1.25 times the power-virus power at most 2% per rail, with the hot spots listed
+
+The SDC sets no ``set_max_transition -clock_path``, so clock slew is held by Liberty's limits in the sign-off command's electrical check and has no script of its own.

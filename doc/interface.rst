@@ -264,6 +264,34 @@ Test modes
 
 In scan mode every synchronized reset follows ``rst_n`` directly, the clock gates are open, ``rx_data[15:0]`` are scan inputs and ``tx_data[15:0]`` are scan outputs. The SPI front end is then reset by ``rst_n`` alone and not by ``spi_cs_n``, so it takes one frame after each ``rst_n`` pulse.
 
+Scan chain k shifts in on ``rx_data[k]`` and out on ``tx_data[k]``, one bit per rising edge of its clock. Each chain lies in one clock domain, so you must drive ``core_clk``, ``rx_clk`` and ``spi_sck`` together from one tester clock of at most 25 MHz during shift, with ``rst_n`` high. The lengths below are those of the current layout, and the flow writes each chain's register order to ``scan_chains.txt`` beside the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - registers
+     - length
+   * - 0 to 10
+     - ``core_clk``
+     - core logic
+     - 243 to 249
+   * - 11, 12
+     - ``core_clk`` behind the BIST clock gate
+     - memory BIST
+     - 232, 233
+   * - 13
+     - ``spi_sck``
+     - SPI front end
+     - 89
+   * - 14, 15
+     - ``rx_clk``
+     - line side of both ports
+     - 183, 171
+
+The SPI select flag (``u_select_seen``) is set by ``spi_cs_n`` without a clock and is in no chain.
+
 Requests on one resource
 ------------------------
 

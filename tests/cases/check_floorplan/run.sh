@@ -45,3 +45,26 @@ else
     echo "FAIL: the rotated macro's new findings differ from $case_dir/rotated_macro.expected"
     exit 1
 fi
+
+# Cut one flop out of its chain, by dropping its scan input from the net that feeds it
+echo "writing $work/broken_chain.def"
+sed -E '0,/\( u_core\.u_mapper\.restart_slot\\\[0\\\]\$_DFFE_PN0P_ SCD \) /s///' "$placed" > "$work/broken_chain.def"
+if cmp -s "$placed" "$work/broken_chain.def"; then
+    echo "FAIL: the scan input of u_core.u_mapper.restart_slot[0] was not found in $placed"
+    exit 1
+fi
+
+echo "checking the broken chain"
+if CHECK_DESIGN="$PWD/$work/broken_chain.def" make -s tcl SCRIPT=scripts/check_floorplan.tcl > "$work/broken_chain.log" 2>&1; then
+    echo "FAIL: the broken chain passes the check"
+    exit 1
+fi
+grep '^FAIL' "$work/broken_chain.log" | sort > "$work/broken_chain.found"
+comm -13 "$work/placed.found" "$work/broken_chain.found" > "$work/broken_chain.new"
+cat "$work/broken_chain.new"
+if grep -q '^FAIL: scan chains run from rx_data' "$work/broken_chain.new" && grep -q '^FAIL: every scan flop is in exactly one chain' "$work/broken_chain.new"; then
+    echo "pass: the broken chain fails the chain checks"
+else
+    echo "FAIL: the broken chain did not fail the chain checks"
+    exit 1
+fi

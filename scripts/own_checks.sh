@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Shapinsay-FGX own sign-off checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=()
+failed=()
+for target in check-utilization check-pad-ring check-tm2-br check-clock-tree scan-shift four-state ir-map; do
+    echo "=== $target"
+    if make -s "$target"; then
+        passed+=("$target")
+    else
+        failed+=("$target")
+    fi
+done
+
+echo "own checks passed: ${passed[*]:-none}"
+echo "own checks failed: ${failed[*]:-none}"
+[ ${#failed[@]} -eq 0 ]
