@@ -156,7 +156,7 @@ check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
 	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
 
 test-own-checks:
-	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree scan_shift four_state; do tests/cases/$$case/run.sh || exit 1; done
+	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree scan_shift four_state ir_map; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:
@@ -177,3 +177,7 @@ scan-shift: $(RESULTS_DIR)/final/6_final.v
 
 four-state: $(RESULTS_DIR)/final/6_final.v
 	mkdir -p $(LOGS) && scripts/four_state.sh $(RESULTS_DIR)/final/6_final.v 2>&1 | tee $(LOGS)/four_state.log
+
+# Static IR map of both rails at 1.25 times the workload's power, fed at the supply pads
+ir-map: $(RESULTS_DIR)/final/6_final.odb
+	mkdir -p $(LOGS) && scripts/ir_map.sh $(RESULTS_DIR)/final/6_final.odb 2>&1 | tee $(LOGS)/ir_map.log

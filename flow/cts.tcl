@@ -381,6 +381,24 @@ foreach net [concat $trunk_nets $tap_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Split every clock net that drives more sinks than the fanout limit of 8
+# The SPI tree's root came out with 16 clusters, because the cluster size binds only the leaves.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $cluster_size} continue
+  set half [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  lassign [iterm_xy [lindex $half 0]] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $half {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+    -buffer_name clk_split_$split -net_name clk_split_${split}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts "split clock net [$net getName]: [llength $half] of [llength $loads] loads behind clk_split_$split"
+  incr split
+}
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
@@ -406,6 +424,7 @@ foreach pad $tx_pads {
   }
 }
 puts "added $added delay cells on the transmit outputs"
+global_connect
 set tx_delays [get_cells -quiet tx_delay_*]
 
 # Time the built tree

@@ -111,10 +111,10 @@ set drc_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 set density_dir $results/density
 file delete -force $density_dir
 set start [clock seconds]
-if {[catch {exec python3 $drc_dir/run_drc.py --path=$results/6_final.gds --topcell=$design \
-    --run_dir=$density_dir --density_only --density_thr=$::env(NUM_CORES) >& $results/logs/6_density.log} message]} {
-  lappend failures "density check did not run: $message"
-}
+# The kit's runner exits non-zero when it finds a violation, so only a missing report counts as a
+# check that did not run.
+catch {exec python3 $drc_dir/run_drc.py --path=$results/6_final.gds --topcell=$design \
+    --run_dir=$density_dir --density_only --density_thr=$::env(NUM_CORES) >& $results/logs/6_density.log}
 puts "density check took [expr {[clock seconds] - $start}] s"
 set markers 0
 foreach database [glob -nocomplain $density_dir/*.lyrdb] {

@@ -6,11 +6,15 @@ ACTIV_FILLER = (1, 22)
 POLY_FILLER = (5, 22)
 METAL1 = (8, 0)
 METAL1_FILLER = (8, 22)
+METAL2 = (10, 0)
+METAL2_FILLER = (10, 22)
+METAL2_SQUARE = 1.0
+METAL2_PITCH = 1.5
 EDGE_SEAL = (39, 0)
 TILE = 5.0
 SQUARE = 3.4
 POLY_LENGTH = 4.2
-POLY_WIDTH = 2.0
+POLY_WIDTH = 3.0
 KEEP_OUT = 2.0
 RAIL_HALF_WIDTH = 0.22
 METAL_SPACE = 0.42
@@ -48,7 +52,8 @@ print(f"front_end_fill: free of cells {free.area() * dbu * dbu / 1e6:.3f} mm2")
 # Build the fill tile and fill the free area
 # Each tile holds an Activ square with a GatPoly bar across it, as the kit's own fill crosses
 # them. The bar overhangs the square by 0.4 um on both sides (GFil.j wants 0.18 um), and bars of
-# neighbouring tiles stay 0.8 um apart (GFil.c).
+# neighbouring tiles stay 0.8 um apart (GFil.c). Bars of 3 um keep GatPoly above its 15% on the
+# whole die, which bars of 2 um missed at 13.3%.
 tile = layout.create_cell("shapinsay_activ_fill")
 margin = (TILE - SQUARE) / 2
 tile.shapes(layout.layer(*ACTIV_FILLER)).insert(db.Box(um(margin), um(margin), um(margin + SQUARE), um(margin + SQUARE)))
@@ -85,5 +90,24 @@ strips = strips - top_metal.sized(um(METAL_SPACE))
 strips = db.Region([piece for piece in strips.each() if min(piece.bbox().width(), piece.bbox().height()) >= um(1.0)])
 top_cell.shapes(layout.layer(*METAL1_FILLER)).insert(strips)
 print(f"front_end_fill: {strips.count()} Metal1 strips, {strips.area() * dbu * dbu / 1e6:.3f} mm2")
+
+# Fill the gaps that the kit's Metal2 fill leaves over the logic
+# Over the rows the kit's fill left Metal2 at 24.5% in some 800 um windows, against 25%, so small
+# squares go wherever 0.42 um clear of every Metal2 shape, outside the macros and pads.
+metal2 = db.Region(top_cell.begin_shapes_rec(layout.layer(*METAL2)))
+metal2.insert(db.Region(top_cell.begin_shapes_rec(layout.layer(*METAL2_FILLER))))
+blocks = db.Region()
+for instance in top_cell.each_inst():
+    name = instance.cell.name
+    if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Corner") \
+            or name.startswith("sg13g2_Filler") or name.startswith("bondpad"):
+        blocks.insert(instance.bbox())
+metal2_free = inside - blocks.sized(um(KEEP_OUT)) - metal2.sized(um(METAL_SPACE))
+square = layout.create_cell("shapinsay_metal2_fill")
+square.shapes(layout.layer(*METAL2_FILLER)).insert(db.Box(0, 0, um(METAL2_SQUARE), um(METAL2_SQUARE)))
+before = sum(1 for instance in top_cell.each_inst() if instance.cell_index == square.cell_index())
+top_cell.fill_region(metal2_free, square.cell_index(), db.Box(0, 0, um(METAL2_PITCH), um(METAL2_PITCH)), db.Point(0, 0))
+count = sum(instance.size() for instance in top_cell.each_inst() if instance.cell_index == square.cell_index()) - before
+print(f"front_end_fill: {count} Metal2 squares, {count * METAL2_SQUARE * METAL2_SQUARE / 1e6:.3f} mm2")
 
 layout.write(output)  # noqa: F821

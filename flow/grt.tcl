@@ -99,7 +99,9 @@ proc instance_count {} {
 }
 set before [instance_count]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+# Keep 0.1 ns of hold margin, because extraction after the first route read 0.11 ns less hold at
+# the macro data inputs than global routing did.
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 set added [expr {[instance_count] - $before}]
 global_route -start_incremental
 detailed_placement

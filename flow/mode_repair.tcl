@@ -45,7 +45,10 @@ set summary [report_slacks "before repair"]
 # In shift mode rst_n reaches every register through the reset bypass, so its buffer tree must
 # meet the 5 ns bound on asynchronous inputs there too.
 set before [llength [[ord::get_db_block] getInsts]]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# Shift mode keeps 0.8 ns of margin on the reset bound, which lost 0.64 ns from placement
+# estimates to extraction in the first route.
+set margin [expr {$mode eq "shift" ? 0.8 : $::env(SETUP_SLACK_MARGIN)}]
+repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 detailed_placement

@@ -36,6 +36,27 @@ repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 puts "design repair took [expr {[clock seconds] - $start}] s"
 
+# Move each macro's tie cells beside the pins they hold
+# Global placement left many ties hundreds of microns from their macro pins, and a tie cell's weak
+# output then broke the slew limit on the long wire (4.2 ns at the slow corner).
+set block [ord::get_db_block]
+set moved_ties 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master]} continue
+  set net [[$inst findITerm [expr {[string match *tiehi* $master] ? "L_HI" : "L_LO"}]] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr moved_ties
+      break
+    }
+  }
+}
+puts "moved $moved_ties tie cells to their macro pins"
+
 # Legalize, then repair setup as the ORFS placement step does
 detailed_placement
 optimize_mirroring

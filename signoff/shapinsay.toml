@@ -45,8 +45,8 @@ reason = "The board loads each output with 10 pF, above the pad's Liberty max_ca
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rx_port.u_fifo.wr_gray", "u_core.u_rx_port.u_fifo.rd_gray", "u_core.u_tx_port.u_fifo.wr_gray", "u_core.u_tx_port.u_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per word, each bit through its own sync_2ff (stage1_q, stage2_q) in line_fifo."
+from = ["u_core.u_rx_port.u_fifo.wr_gray", "u_core.u_rx_port.u_fifo.rd_gray", "u_core.u_tx_port.u_fifo.wr_gray", "u_core.u_tx_port.u_fifo.rd_gray", "u_core.u_rx_port.u_fifo.wr_bin[4]", "u_core.u_rx_port.u_fifo.rd_bin[4]", "u_core.u_tx_port.u_fifo.wr_bin[4]", "u_core.u_tx_port.u_fifo.rd_bin[4]"]
+reason = "Gray-coded FIFO pointers, one bit changing per word, each bit through its own sync_2ff (stage1_q, stage2_q) in line_fifo. The top Gray bit equals the top binary bit, so synthesis keeps one register for both, named after the binary count."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -76,21 +76,26 @@ reason = "spi_sck runs only during frames, so the SPI domain takes rst_n unsynch
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_regs.datapath_reset", "u_core.u_regs.line_reset"]
+from = ["rst_n", "u_core.u_test.u_dp_sync.u_sync.q", "u_core.u_test.u_line_sync.u_sync.q"]
 modes = ["func"]
-reason = "rst_n and the CONTROL resets assert at once and leave reset through a reset_sync (two sync_2ff stages) in each domain."
+reason = "rst_n and the CONTROL resets, once combined in test_ctrl, assert at once and leave reset through a reset_sync (two sync_2ff stages) in each domain. The datapath and line resets reach the far side of each line FIFO the same way."
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_regs.datapath_reset", "u_core.u_regs.line_reset"]
+from = ["rst_n", "u_core.u_test.u_dp_sync.u_sync.q", "u_core.u_test.u_line_sync.u_sync.q"]
 modes = ["bist"]
 reason = "BIST runs with scan off, so the resets take the same reset_sync chains as in functional mode."
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_regs.datapath_reset", "u_core.u_regs.line_reset"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "In scan mode every reset_sync is bypassed and rst_n drives the resets directly, as scan shift needs."
+
+[[crossing]]
+scheme = "static"
+from = ["bist_mode"]
+reason = "bist_mode is sampled by bist_mode_q only while rst_n is low and must stay stable through the reset, so the register holds a static value whenever the core clock's logic runs (Shapinsay-FGX interface, Test modes)."
 
 # Scan chains stitched at placement
 [[inserted]]
