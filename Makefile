@@ -26,7 +26,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl $(SDC)
 
-.PHONY: scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -156,7 +156,7 @@ check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
 	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
 
 test-own-checks:
-	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree scan_shift four_state ir_map; do tests/cases/$$case/run.sh || exit 1; done
+	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:
@@ -181,3 +181,7 @@ four-state: $(RESULTS_DIR)/final/6_final.v
 # Static IR map of both rails at 1.25 times the workload's power, fed at the supply pads
 ir-map: $(RESULTS_DIR)/final/6_final.odb
 	mkdir -p $(LOGS) && scripts/ir_map.sh $(RESULTS_DIR)/final/6_final.odb 2>&1 | tee $(LOGS)/ir_map.log
+
+# Signal routing held to Metal5 on the final DEF
+check-signal-layers: $(RESULTS_DIR)/final/6_final.gds
+	mkdir -p $(LOGS) && python3 scripts/check_signal_layers.py $(RESULTS_DIR)/final/6_final.def 2>&1 | tee $(LOGS)/check_signal_layers.log

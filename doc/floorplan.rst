@@ -1,7 +1,7 @@
 Shapinsay-FGX floorplan and flow
 ================================
 
-Shapinsay-FGX is a square die with a 61-pad ring around a square core, which holds the eight SRAM macros along its north and east edges and the standard cells in the channels between them and in the southwest. This guide gives the sizes and their derivation, the pad and macro plan, the power grid and the flow from synthesis to global placement, and tells you how to run and check it.
+Shapinsay-FGX is a square die with a 61-pad ring around a square core, which holds the eight SRAM macros along its north and east edges and the standard cells in the channels between them and in the southwest. This guide gives the sizes and their derivation, the pad and macro plan, the power grid and the flow from synthesis to the sealed GDS, and tells you how to run and check it.
 
 Running the flow
 ----------------
@@ -259,6 +259,9 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
    * - ``make check-clock-tree``
      - ``scripts/check_clock_tree.sh``
      - core clock insertion from the pad at most 3.5 ns and skew at most 0.7 ns, at the slow and the fast corner, one corner a session
+   * - ``make check-signal-layers``
+     - ``scripts/check_signal_layers.py``
+     - every routed segment of a signal net in the final DEF lies on Metal1 to Metal5
    * - ``make scan-shift``
      - ``scripts/scan_shift.sh``
      - every chain of the final netlist shifts a random pattern, all ones and all zeros through exactly its length

@@ -18,6 +18,8 @@ POLY_WIDTH = 3.0
 KEEP_OUT = 2.0
 RAIL_HALF_WIDTH = 0.22
 METAL_SPACE = 0.42
+STRIP_LENGTH = 4.8
+STRIP_GAP = 0.6
 
 layout = db.Layout()
 layout.read(input)  # noqa: F821 (set by -rd)
@@ -74,20 +76,27 @@ for instance in top_cell.each_inst():
     if instance.cell.name.startswith("sg13g2_fill_"):
         box = instance.cell.bbox_per_layer(boundary).transformed(instance.cplx_trans)
         rows.setdefault(box.bottom, db.Region()).insert(box)
-strips = db.Region()
-for bottom, cells_in_row in rows.items():
-    for piece in cells_in_row.merged().each():
-        box = piece.bbox()
-        strips.insert(db.Box(box.left + um(METAL_SPACE), bottom + um(RAIL_HALF_WIDTH + METAL_SPACE),
-                             box.right - um(METAL_SPACE), box.top - um(RAIL_HALF_WIDTH + METAL_SPACE)))
+# Fill shapes may be no longer than 5 um either way (M1Fil.a2), so each strip is cut into pieces
+# of 4.8 um, cleared by 0.42 um from other Metal1, and only rectangles of at least 1 um are kept.
 top_metal = db.Region(top_cell.shapes(layout.layer(*METAL1)))
-top_metal.insert(top_cell.shapes(layout.layer(*METAL1_FILLER)))
+top_metal.insert(db.Region(top_cell.begin_shapes_rec(layout.layer(*METAL1_FILLER))))
 for instance in top_cell.each_inst():
     if instance.cell.name.startswith("VIA_") or "_FILL_CELL" in instance.cell.name:
         for layer in (METAL1, METAL1_FILLER):
             top_metal.insert(db.Region(instance.cell.begin_shapes_rec(layout.layer(*layer))).transformed(instance.cplx_trans))
-strips = strips - top_metal.sized(um(METAL_SPACE))
-strips = db.Region([piece for piece in strips.each() if min(piece.bbox().width(), piece.bbox().height()) >= um(1.0)])
+candidates = db.Region()
+for bottom, cells_in_row in rows.items():
+    for piece in cells_in_row.merged().each():
+        box = piece.bbox()
+        left = box.left + um(METAL_SPACE)
+        while left + um(1.0) <= box.right - um(METAL_SPACE):
+            right = min(left + um(STRIP_LENGTH), box.right - um(METAL_SPACE))
+            candidates.insert(db.Box(left, bottom + um(RAIL_HALF_WIDTH + METAL_SPACE),
+                                     right, box.top - um(RAIL_HALF_WIDTH + METAL_SPACE)))
+            left = right + um(STRIP_GAP)
+strips = candidates - top_metal.sized(um(METAL_SPACE))
+strips = db.Region([piece for piece in strips.each()
+                    if piece.is_box() and min(piece.bbox().width(), piece.bbox().height()) >= um(1.0)])
 top_cell.shapes(layout.layer(*METAL1_FILLER)).insert(strips)
 print(f"front_end_fill: {strips.count()} Metal1 strips, {strips.area() * dbu * dbu / 1e6:.3f} mm2")
 

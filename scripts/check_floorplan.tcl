@@ -489,7 +489,8 @@ check [expr {[llength $chains] >= 1 && [llength $chains] <= 16 && ![llength $cha
 check [expr {$unchained == 0 && $repeated == 0}] "every scan flop is in exactly one chain ($unchained left out, $repeated in two)"
 check [expr {$loose_enables == 0}] "every scan enable is driven from scan_en ($loose_enables not)"
 
-# Supply layers: TopMetal1 and TopMetal2 carry only the grid, and signals stay on Metal1 to Metal5
+# Supply layers: TopMetal1 and TopMetal2 carry only the grid, and no signal has special wires there
+# Routed signal wires are held to Metal5 on the final DEF by scripts/check_signal_layers.py.
 set top_signal {}
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
@@ -497,13 +498,6 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[string match TopMetal* [[$wire getTechLayer] getName]]} { lappend top_signal [$net getName] }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[string match TopMetal* [[$shape getTechLayer] getName]]} { lappend top_signal [$net getName] }
     }
   }
 }
