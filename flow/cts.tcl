@@ -383,6 +383,7 @@ foreach net [concat $trunk_nets $tap_nets] {
 
 # Split every clock net that drives more sinks than the fanout limit of 8
 # The SPI tree's root came out with 16 clusters, because the cluster size binds only the leaves.
+# All its loads move behind new buffers of at most 8 loads each, which the root then drives.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -391,12 +392,15 @@ foreach net [$block getNets] {
     if {![$iterm isOutputSignal]} { lappend loads $iterm }
   }
   if {[llength $loads] <= $cluster_size} continue
-  set half [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-  lassign [iterm_xy [lindex $half 0]] x y
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $half {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
-    -buffer_name clk_split_$split -net_name clk_split_${split}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  puts "split clock net [$net getName]: [llength $half] of [llength $loads] loads behind clk_split_$split"
-  incr split
+  set groups [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $cluster_size}] [expr {($group + 1) * $cluster_size - 1}]]
+    lassign [iterm_xy [lindex $members 0]] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $members {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      -buffer_name clk_split_$split -net_name clk_split_${split}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr split
+  }
+  puts "split clock net [$net getName]: [llength $loads] loads behind $groups buffers"
 }
 
 # Legalize the tree

@@ -53,10 +53,10 @@ puts "after the first route: $violations violations, $antennas nets over the ant
 # The rows are filled already, so the fill cells come out to make room for the diodes and go
 # back in afterwards.
 set round 0
-while {$antennas > 0 && $round < 2} {
+while {$antennas > 0 && $round < 4} {
   incr round
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

@@ -28,12 +28,12 @@ source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
-# Free the scan enable meanwhile, because the resizer leaves a net under case analysis unbuffered,
-# and scan_en drives every scan flop.
+# Free the test pins meanwhile, because the resizer leaves a net under case analysis unbuffered,
+# and scan_en drives every scan flop while scan_mode drives the reset bypasses and the scan gates.
 set start [clock seconds]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts "design repair took [expr {[clock seconds] - $start}] s"
 
 # Move each macro's tie cells beside the pins they hold

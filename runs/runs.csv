@@ -11,3 +11,7 @@ global_route_adjustments,grt,-18.433,-20.685,0.106,0,not run,1039389
 clock_tree_trunk,cts (newer placement),0.426,0.000,0.074,not run,not run,1043970
 detailed_route_and_finish,drt (stopped in iteration 13),not measured,not measured,not measured,0,13,not measured
 global_route_adjustments,grt (newer placement; repair stopped),-8.410,-260.800,-3.534,0,not run,not measured
+first_full_pass,cts,0.256,0.000,0.038,not run,not run,1044574
+first_full_pass,grt,-3.340,-85.776,0.076,0,not run,1053857
+first_full_pass,drt (extracted in finish),-2.038,-85.611,0.019,0,0,1054363
+first_full_pass,signoff (FAIL),-2.349,not measured,-0.109 (fast),0,0,1054363

@@ -75,14 +75,34 @@ to = ["u_core.u_spi.u_select_seen", "u_core.u_spi.hold_*", "u_core.u_spi.req_tog
 reason = "spi_sck runs only during frames, so the SPI domain takes rst_n unsynchronized. A frame that overlaps rst_n is dropped by u_select_seen, so no SPI register loads in the frame in which rst_n is released."
 
 [[crossing]]
+scheme = "static"
+from = ["bist_mode", "rst_n"]
+to = ["u_core.u_test.bist_mode_q"]
+reason = "bist_mode_q samples bist_mode while rst_n is low, so rst_n is its load enable and not a reset, and bist_mode must stay stable through the reset. The register then holds a static value whenever the core clock's logic runs (Shapinsay-FGX interface, Test modes)."
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+to = ["u_core.u_test.bist_mode_q"]
+modes = ["bist"]
+reason = "As in the functional mode: rst_n is the load enable of bist_mode_q, which holds a static value once the reset has ended."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.u_select_seen", "u_core.u_spi.hold_*", "u_core.u_spi.req_toggle", "u_core.u_spi.u_ack_sync.*"]
+modes = ["bist"]
+reason = "As in the functional mode: spi_sck runs only during frames, so the SPI domain takes rst_n unsynchronized, and a frame that overlaps rst_n is dropped by u_select_seen. BIST mode changes nothing in the SPI front end."
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_test.u_dp_sync.u_sync.q", "u_core.u_test.u_line_sync.u_sync.q"]
+from = ["rst_n", "u_core.u_regs.line_reset", "u_core.u_test.u_dp_sync.u_sync.q", "u_core.u_test.u_line_sync.u_sync.q"]
 modes = ["func"]
 reason = "rst_n and the CONTROL resets, once combined in test_ctrl, assert at once and leave reset through a reset_sync (two sync_2ff stages) in each domain. The datapath and line resets reach the far side of each line FIFO the same way."
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_test.u_dp_sync.u_sync.q", "u_core.u_test.u_line_sync.u_sync.q"]
+from = ["rst_n", "u_core.u_regs.line_reset", "u_core.u_test.u_dp_sync.u_sync.q", "u_core.u_test.u_line_sync.u_sync.q"]
 modes = ["bist"]
 reason = "BIST runs with scan off, so the resets take the same reset_sync chains as in functional mode."
 
@@ -91,11 +111,6 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "In scan mode every reset_sync is bypassed and rst_n drives the resets directly, as scan shift needs."
-
-[[crossing]]
-scheme = "static"
-from = ["bist_mode"]
-reason = "bist_mode is sampled by bist_mode_q only while rst_n is low and must stay stable through the reset, so the register holds a static value whenever the core clock's logic runs (Shapinsay-FGX interface, Test modes)."
 
 # Scan chains stitched at placement
 [[inserted]]
