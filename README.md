@@ -1,48 +1,62 @@
 # Shapinsay-FGX
 
-Shapinsay-FGX is a fine-grain OTN sub-slot aligner and remapper. A line card's OTU2 framer drops one ODU0 of fine-grain tributaries to it and takes one back. The chip finds the fine-grain frame and multiframe, tracks the alignment and overhead of up to 256 sub-slots, and sends them back in a second ODU0 in the order that a calendar programmed over SPI gives. It is an IHP SG13G2 die with a 61-pad ring, a 140 MHz core clock, eight SRAM macros and about 13,700 logic cells.
+Shapinsay-FGX is a fine-grain OTN sub-slot aligner and remapper. A line card's OTU2 framer drops one ODU0 of fine-grain tributaries to it and takes one back. The chip finds the fine-grain frame and multiframe, tracks the alignment and overhead of up to 256 sub-slots, and sends them back in a second ODU0 in the order that a calendar programmed over SPI gives. It is an IHP SG13G2 die with a 61-pad ring, a 140 MHz core clock, eight SRAM macros and about 14,100 logic cells.
 
 ![Placed design](runs/3_place.png)
 
-The picture is the placed design of the run *Placement after the read pipeline changes*: pads in grey, macros in red, standard cells in blue.
+The picture is the placed design of the run *Second full pass*: pads in grey, macros in red, standard cells in blue. The IR map of the same run is in `runs/ir_map_second_pass.png`.
+
+## Status
+
+The design is **not signed off**. The layout is routed, sealed and filled, and the last full sign-off run gave `SIGNOFF FAIL` with the misses listed below, each of which stands in `signoff/pending` with its figure. The RTL is frozen at `0d53adf` (run record *RTL freeze*).
 
 ## Targets and results
 
-The figures come from the commits that each row names. The design is **not signed off**: no routed layout exists yet, so most sign-off checks have not run.
+Unless a row says otherwise, the figures come from the full sign-off run of the *Second full pass*, built by the flow of commit `1eea5f4` with the fill of `6ff3fe4` from the RTL of `0d53adf`.
 
-| target | limit | measured | run |
+| target | limit | measured | check |
 | --- | --- | --- | --- |
-| throughput, saturation run | at least 995 words per 1000 cycles | 1000 | bench, this commit's testbench on `0d53adf` RTL |
-| power-virus length | at most 50,000 core cycles | 49,566 | bench, same |
-| bench runs | all pass | 11 of 11 | bench, same |
-| mutants, general and control draws | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 (pending) | mutants, same |
-| setup at placement, slow corner, `func` | WNS no worse than -0.36 ns | +0.231 ns (worst `core_clk` path +0.509 ns) | placement, `0d53adf` |
-| starting utilization | 53% | 53.1% | placement, `0d53adf` |
-| core and die | square | 1300.32 um core, 2087 um die | placement, `0d53adf` |
-| pad ring | 61 pads, groups and sides as planned | 61 pads, 18 / 18 / 9 / 16 (N / E / S / W) | floorplan check, `0d53adf` |
-| cells | 62,000 at most (locked ceiling) | 13,720 logic cells, 15,022 with buffers | synthesis, `fa785a5` |
-| clock insertion and skew, slow corner | 3.5 ns and 0.7 ns | 2.865 ns and 0.561 ns, estimated parasitics, on the earlier 1481.76 um core (2.727 and 0.541 ns on the current one) | run *Clock tree trunk* |
-| hold at slow and fast | met | not repaired yet (before the clock tree) | |
-| static IR drop at the workload's power | 1.6% per rail | not measured yet | |
-| routing | no violation | 13 violations left when detailed routing was stopped | run *Detailed route and finish* |
-| DRC, LVS, antennas | clean | not run yet | |
+| throughput, saturation run | at least 995 words per 1000 cycles | 1000 | bench (pass) |
+| power-virus length | at most 50,000 core cycles | 49,566 | goals (pass) |
+| bench runs on RTL and both netlists | all pass | 16 of 16 items, gatesim 22 of 22 | bench, gatesim (pass) |
+| coverage | 90% of lines and branches | 99.3% and 98.7% | coverage (pass) |
+| mutants, general and control draws | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 | mutants (open) |
+| equivalence, RTL match, structure | proved | proved, with `scan_en` and `scan_mode` at 0 | equiv, rtl, structure (pass) |
+| cells | 62,000 at most | 14,121 logic cells, 15,504 synthesized, 3,604 registers | size (pass) |
+| setup at slow, `func` and `bist` | no negative slack | -1.317 ns, 129 of 7,921 endpoints | slack (fail) |
+| hold at fast, every mode | no negative slack | met | slack (pass) |
+| shift mode, setup and reset bound | no negative slack | met | slack (pass) |
+| clock slew | 150 ps at typical | 216 ps at 5 register clock pins | clocks (fail) |
+| slew, capacitance, fanout | Liberty's limits | 222 pins over slew, 52 over capacitance, 1 over fanout at slow | electrical (fail) |
+| crossings | every one listed with its structure | 4 items fail, all since listed | crossings (fail) |
+| routing | no violation, signals up to Metal5 | 0 violations; 45 chip pins on their TopMetal2 bond pads | routing (fail, `tool:` row) |
+| antennas | none | 1 net at a ratio of 247 (200 at most) | antenna (fail) |
+| DRC and LVS | clean | clean, with density | drc, lvs (pass) |
+| static IR drop at the workload's power | 1.6% per rail | pass | ir (pass) |
+| IR drop at 1.25 times the virus power | 2% per rail | VDD 9.04 mV (0.75%), VSS 8.63 mV (0.72%) | `make ir-map` (pass) |
+| core clock insertion and skew | 3.5 ns and 0.7 ns | 2.935 ns and 0.917 ns at slow, 1.365 and 0.450 ns at fast | `make check-clock-tree` (fail) |
+| scan chains | up to 16, by clock domain | 16 chains of 89 to 249 flops, all shift | `make scan-shift` (pass) |
+| reset with four-state cells | no unknown output | none | `make four-state` (pass) |
+| starting utilization | 53%, square core | 53.42%, 1300.32 um square | `make check-utilization` (pass) |
+| pad ring | 61 pads, sides as planned | 61 pads, 18 / 18 / 9 / 16 (N / E / S / W) | `make check-pad-ring` (pass) |
+| TM2.bR | 5 um beside lines over 5 um wide | clean | `make check-tm2-br` (pass) |
+
+Core 1300.32 x 1300.32 um (1.691 mm²) and die 2087 x 2087 um (4.356 mm²), measured on the final database.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and design review (`doc/`), with the reference model and the self-checking testbench (`tb/`), which passes every run.
-- The full RTL at the planned `VOTE_DEPTH` of 5. No depth from 3 to 7 comes within 10% of the first estimate of 31,000 cells, so the planned size was corrected to about 13,700 logic cells (run record *Vote depth sizing*).
-- Constraints for the modes `func`, `shift` and `bist`, with a reason beside every exception.
-- The flow through global placement: ORFS synthesis, then the project's own floorplan, scan replacement, power grid and placement stages, each saving its database. The floorplan check holds the placed design to its plan.
+- Specification, interface and design review (`doc/`), the reference model and the self-checking testbench (`tb/`), which passes every run on the RTL and on both netlists.
+- The full RTL at `VOTE_DEPTH` 5, frozen. Coverage runs in CI from the freeze on.
+- The flow from synthesis to a sealed, filled GDS: scan stitching into 16 chains, the designed core clock trunk, hold repair in all three modes, routing on Metal2 to Metal5 with no router violation, seal ring and fill that pass the density rules. DRC and LVS pass.
+- The project's own checks, each seen failing on a bad input, run by `make own-checks` and `make signoff`.
 
-Open:
-- Scan chain stitching, a clean detailed route, the sealed GDS and the full sign-off run. The clock tree, global and detailed routing and finishing stages exist (`make cts grt drt finish`), but no run has finished a clean route: the last one stopped with 13 violations beside `u_tx_ctx1`, and the clock tree on the latest placement read -8.4 ns of setup at global route, which is not understood yet.
-- The project's own sign-off scripts for scan shift, the four-state reset run, clock insertion and skew, the IR map at 1.25 times the virus power, TM2.bR and the pad ring on the final layout.
-- Coverage in CI, which starts at RTL freeze.
-- The formal proof of the line FIFO with independent resets is undecided (`signoff/pending`).
-- The mutant bar of the general draw: 25 of 30 caught against 26 (`signoff/pending`). The five survivors change nothing that the pins show under the specification, and the run that counted them stopped before writing its report, so the count is taken from its per-mutant logs.
-
-Each item that fails a check stands in `signoff/pending` with its figure.
+Open, each in `signoff/pending`:
+- Setup at slow (-1.317 ns in the second pass): paths from the context macros and the receive voter that cross the upright transmit contexts.
+- Core clock skew of 0.917 ns at slow: the BIST registers' gated tree arrives late, since it now also carries the macros' BIST clock pins.
+- Clock slew at the typical corner (216 ps at 5 pins), slew and capacitance on a few hundred pins, the fanout of the split SPI clock root, one antenna net, and four crossing items. The third pass (run record *Second full pass*, last section) carries the fixes.
+- The routing check counts the chip pins on their TopMetal2 bond pads as signals above Metal5. That row starts with `tool:`, and `scripts/check_signal_layers.py` stands in for it.
+- The mutant bar of the general draw (25 of 30 against 26) and the undecided FIFO proof with independent resets.
 
 ## Tools
 
@@ -50,7 +64,7 @@ You need these installed tools:
 
 - `signoff`, the sign-off command of this machine, which judges every result of the project. Only `SIGNOFF PASS` is signed off.
 - OpenROAD-flow-scripts (at `$FLOW_HOME`), OpenROAD and Yosys with `read_slang`.
-- Verilator 5 (the bench), SymbiYosys with Z3 and ABC (the FIFO proof), KLayout with its Python module (pictures, GDS).
+- Verilator 5 (the bench and the IR map's activity), Icarus Verilog (scan shift and four-state runs), SymbiYosys with Z3 and ABC (the FIFO proof), KLayout with its Python module (pictures, fill, TM2.bR).
 - The IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, with its standard cells, I/O cells and SRAM macros. No kit file is copied into this repository.
 
 ## Running it
@@ -58,26 +72,27 @@ You need these installed tools:
 | command | what it does |
 | --- | --- |
 | `make` | synthesis, floorplan, scan replacement, grid and placement into `build/shapinsay/`, then the picture and the floorplan check |
-| `make cts grt drt finish` | the clock tree, routing and the sealed GDS (not yet clean) |
+| `make finish` | the clock tree, routing and the sealed, filled GDS in `build/shapinsay/final/` |
+| `make own-checks` | the project's own checks on the final views |
+| `make signoff` | everything above, then `signoff run` into `build/signoff/shapinsay` and the own checks |
+| `make test-own-checks` | each own check on its bad input, which must fail |
 | `make formal` | the line FIFO proof |
 | `make ci-place` | the flow through global placement with its checks, as CI runs it |
-| `make check-floorplan` | the floorplan, pad ring and scan check on the placed design |
-| `make test-check-floorplan` | the floorplan check on a bad input, which must fail |
-| `signoff run signoff/shapinsay.toml --only lock,design,bench,mutants --out build/signoff/function` | the testbench and its mutants |
+| `signoff run signoff/shapinsay.toml --only lock,design,bench,mutants,coverage --out build/signoff/function` | the testbench, mutants and coverage |
 | `signoff run signoff/shapinsay.toml --early build/shapinsay/3_place.odb --out build/signoff/early` | constraints on the placed database |
 | `bash .ci/run` | everything that CI runs |
 
-A stage runs again only when the content of one of its inputs has changed. `build/` may be a link to a folder elsewhere.
+A stage runs again only when the content of one of its inputs has changed. `build/` may be a link to a folder elsewhere. `make signoff` takes about two hours on this machine, most of it in global routing repair, detailed routing and the sign-off command.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | testbench and reference model |
+| `tb/` | testbench, reference model, and the gate-level benches in `tb/gate/` |
 | `doc/` | specification, interface, floorplan and flow guide, design review |
-| `flow/` | ORFS settings, constraints by mode, the project's Tcl stages |
-| `scripts/` | floorplan check, layout picture, vote-depth sweep |
+| `flow/` | ORFS settings, constraints by mode, the project's Tcl stages and the front-end fill |
+| `scripts/` | the own checks, the floorplan check, the IR map, the layout picture, the vote-depth sweep |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the FIFO proof, planted faults and the project's own test cases |
+| `runs/` | the table of runs, `signoff.csv` and a record of each run that decided something |
+| `tests/` | the FIFO proof, planted faults and the bad-input cases of the own checks |
