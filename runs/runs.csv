@@ -15,3 +15,7 @@ first_full_pass,cts,0.256,0.000,0.038,not run,not run,1044574
 first_full_pass,grt,-3.340,-85.776,0.076,0,not run,1053857
 first_full_pass,drt (extracted in finish),-2.038,-85.611,0.019,0,0,1054363
 first_full_pass,signoff (FAIL),-2.349,not measured,-0.109 (fast),0,0,1054363
+second_full_pass,cts,0.256,0.000,0.038,not run,not run,1044587
+second_full_pass,grt,-0.211,-0.578,0.278,0,not run,1050941
+second_full_pass,drt (extracted in finish),-0.729,-6.248,0.102,0,0,1051240
+second_full_pass,signoff (FAIL),-1.317,not measured,met,0,0,1051240

@@ -41,14 +41,22 @@ fi
 pin=$(sed -n 's/^delayed //p' "$work/delay.log")
 echo "delayed $pin"
 
-# Check the CTS copy, which must pass at both corners
+# Check the CTS copy, which must run to a verdict at both corners
+# Its own verdict is the design's and is reported, not required, since the tree may miss the skew
+# limit itself. No finding on the CTS copy may end at the register that the test delays.
 echo "checking the CTS database"
-if ! CHECK_LOG_DIR=$work/cts scripts/check_clock_tree.sh "$work/cts.odb" > "$work/cts.log" 2>&1; then
-    cat "$work/cts.log"
-    echo "FAIL: the CTS database fails the clock tree check"
+CHECK_LOG_DIR=$work/cts scripts/check_clock_tree.sh "$work/cts.odb" > "$work/cts.log" 2>&1
+grep -E 'core_clk insertion|^finding|^(PASS|FAIL) check_clock_tree$' "$work/cts.log"
+for corner in slow fast; do
+    if ! grep -qE "^(PASS|FAIL) check_clock_tree $corner" "$work/cts.log"; then
+        echo "FAIL: the CTS database gave no verdict at $corner"
+        exit 1
+    fi
+done
+if grep -F "to $pin)" "$work/cts.log" | grep -q '^finding'; then
+    echo "FAIL: the CTS database already ends a finding at $pin"
     exit 1
 fi
-grep -E 'core_clk insertion|^PASS check_clock_tree$' "$work/cts.log"
 
 # Check the delayed copy, which must fail on skew at both corners with that register the latest sink
 echo "checking the late register"
