@@ -236,6 +236,13 @@ Shift mode (``flow/shapinsay_shift.sdc``) times each scan pin against its chain'
 
 ``scripts/check_floorplan.tcl`` traces each chain from its ``rx_data`` pad to its ``tx_data`` pad and checks that it stays in one clock domain, does not end on a first stage, and that every scan register but the SPI select flag is in exactly one chain. Its test case also cuts one register out of its chain in a copy of the DEF and expects both chain checks to fail.
 
+Clock tree, routing and finishing
+---------------------------------
+
+Before legalization the placement moves every tie cell that holds a macro pin beside that pin, because global placement leaves ties hundreds of microns away and their nets then crowd the macros' pin faces. The clock tree stage builds the core clock's trunk from the pad to six taps, the trees below them and on the other clocks, splits any clock net with more than 8 loads into groups of 8, and delays each transmit output by one ``sg13g2_dlygate4sd3_1``. It then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes. Global routing repairs again with 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. Detailed routing runs up to four antenna rounds.
+
+The finishing stage streams the GDS, adds the kit's seal ring and metal fill (without its Activ and GatPoly step), and then fills in tiles of its own (``flow/front_end_fill.py``): Activ squares with 3 um GatPoly bars clear of every cell, Metal1 rectangles of at most 4.8 um between the rails of the fill cells, and 1 um Metal2 squares wherever Metal2 leaves room over the logic. The kit's density rules are then run on the result.
+
 Own checks
 ----------
 
