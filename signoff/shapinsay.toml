@@ -2,10 +2,14 @@ include = "signoff/shapinsay.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results, or another build folder with -D results=...
+[vars]
+results = "build/shapinsay"
+
 [files]
-synth = "build/shapinsay/synth/1_2_yosys.v"
-odb = "build/shapinsay/final/6_final.odb"
-gds = "build/shapinsay/final/6_final.gds"
+synth = "$results/synth/1_2_yosys.v"
+odb = "$results/final/6_final.odb"
+gds = "$results/final/6_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
