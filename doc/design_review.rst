@@ -108,4 +108,4 @@ Status of the covering checks
 
 Every testbench run and RTL assertion named above runs and passes in the sign-off command's bench check, on the RTL and, in its gate-level check, on the synthesized and final netlists. The planted stall of R4 fails the saturation run as it must. The floorplan check of R10 passes on the placed design. The FIFO proof of R8 is undecided: the ABC PDR engine proved three of its five assertions in 25 minutes, and the item stands in the pending list.
 
-On the second full pass to a sealed GDS, hold is met at the fast corner in every mode, the macro data inputs included (R11), and the transmit outputs keep their delay cells (R12). The insertion and skew script of R13 fails: insertion is 2.935 ns against 3.5 ns, but skew is 0.917 ns against 0.7 ns at the slow corner, because the BIST registers' gated tree arrives last. That item stands in the pending list.
+On the third full pass to a sealed GDS, hold is met at the fast corner in every mode, the macro data inputs included (R11), and the transmit outputs keep their delay cells (R12). The insertion and skew script of R13 fails: insertion is 2.953 ns against 3.5 ns, but skew is 0.924 ns against 0.7 ns at the slow corner, because the BIST registers' gated tree arrives last. That item stands in the pending list.

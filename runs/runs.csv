@@ -19,3 +19,7 @@ second_full_pass,cts,0.256,0.000,0.038,not run,not run,1044587
 second_full_pass,grt,-0.211,-0.578,0.278,0,not run,1050941
 second_full_pass,drt (extracted in finish),-0.729,-6.248,0.102,0,0,1051240
 second_full_pass,signoff (FAIL),-1.317,not measured,met,0,0,1051240
+third_full_pass,cts,0.256,0.000,0.038,not run,not run,1044754
+third_full_pass,grt,-0.160,-0.464,0.225,0,not run,1050607
+third_full_pass,drt (extracted in finish),-0.278,-1.893,0.092,0,0,1050906
+third_full_pass,signoff (FAIL on two stale pending rows),-0.797,not measured,met,0,0,1050906

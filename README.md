@@ -4,15 +4,15 @@ Shapinsay-FGX is a fine-grain OTN sub-slot aligner and remapper. A line card's O
 
 ![Placed design](runs/3_place.png)
 
-The picture is the placed design of the run *Second full pass*: pads in grey, macros in red, standard cells in blue. The IR map of the same run is in `runs/ir_map_second_pass.png`.
+The picture is the placed design of the run *Second full pass*, which the third pass shares up to the tie moves: pads in grey, macros in red, standard cells in blue. The IR maps are in `runs/ir_map_second_pass.png` and `runs/ir_map_third_pass.png`.
 
 ## Status
 
-The design is **not signed off**. The layout is routed, sealed and filled, and the last full sign-off run gave `SIGNOFF FAIL` with the misses listed below, each of which stands in `signoff/pending` with its figure. The RTL is frozen at `0d53adf` (run record *RTL freeze*).
+The design is **not signed off**. The layout is routed, sealed and filled, and the last full sign-off run (third pass) ended in `SIGNOFF FAIL` only because the pending list still held two rows under which nothing failed any more. Those rows are removed, and the misses listed below remain, each of which stands in `signoff/pending` with its figure. The RTL is frozen at `0d53adf` (run record *RTL freeze*).
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the full sign-off run of the *Second full pass*, built by the flow of commit `1eea5f4` with the fill of `6ff3fe4` from the RTL of `0d53adf`.
+Unless a row says otherwise, the figures come from the full sign-off run of the *Third full pass*, built by the flow of commit `db77226` from the RTL of `0d53adf`. The flow scripts have not changed since.
 
 | target | limit | measured | check |
 | --- | --- | --- | --- |
@@ -23,18 +23,18 @@ Unless a row says otherwise, the figures come from the full sign-off run of the 
 | mutants, general and control draws | 26 of 30 and 14 of 20 | 25 of 30 and 18 of 20 | mutants (open) |
 | equivalence, RTL match, structure | proved | proved, with `scan_en` and `scan_mode` at 0 | equiv, rtl, structure (pass) |
 | cells | 62,000 at most | 14,121 logic cells, 15,504 synthesized, 3,604 registers | size (pass) |
-| setup at slow, `func` and `bist` | no negative slack | -1.317 ns, 129 of 7,921 endpoints | slack (fail) |
+| setup at slow, `func` and `bist` | no negative slack | -0.797 ns, 88 of 7,921 endpoints | slack (open) |
 | hold at fast, every mode | no negative slack | met | slack (pass) |
 | shift mode, setup and reset bound | no negative slack | met | slack (pass) |
-| clock slew | 150 ps at typical | 216 ps at 5 register clock pins | clocks (fail) |
-| slew, capacitance, fanout | Liberty's limits | 222 pins over slew, 52 over capacitance, 1 over fanout at slow | electrical (fail) |
-| crossings | every one listed with its structure | 4 items fail, all since listed | crossings (fail) |
-| routing | no violation, signals up to Metal5 | 0 violations; 45 chip pins on their TopMetal2 bond pads | routing (fail, `tool:` row) |
-| antennas | none | 1 net at a ratio of 247 (200 at most) | antenna (fail) |
+| clock slew | 150 ps at typical | 191.6 ps at 4 register clock pins | clocks (open) |
+| slew, capacitance, fanout | Liberty's limits | 77 pins over slew and 48 over capacitance at slow, fanout met | electrical (open) |
+| crossings | every one listed with its structure | 17 of 17 items | crossings (pass) |
+| routing | no violation, signals up to Metal5 | 0 violations; 45 chip pins on their TopMetal2 bond pads | routing (open, `tool:` row) |
+| antennas | none | none, after two repair rounds | antenna (pass) |
 | DRC and LVS | clean | clean, with density | drc, lvs (pass) |
 | static IR drop at the workload's power | 1.6% per rail | pass | ir (pass) |
-| IR drop at 1.25 times the virus power | 2% per rail | VDD 9.04 mV (0.75%), VSS 8.63 mV (0.72%) | `make ir-map` (pass) |
-| core clock insertion and skew | 3.5 ns and 0.7 ns | 2.935 ns and 0.917 ns at slow, 1.365 and 0.450 ns at fast | `make check-clock-tree` (fail) |
+| IR drop at 1.25 times the virus power | 2% per rail | VDD 9.05 mV (0.75%), VSS 8.50 mV (0.71%) | `make ir-map` (pass) |
+| core clock insertion and skew | 3.5 ns and 0.7 ns | 2.953 ns and 0.924 ns at slow, 1.385 and 0.462 ns at fast | `make check-clock-tree` (fail) |
 | scan chains | up to 16, by clock domain | 16 chains of 89 to 249 flops, all shift | `make scan-shift` (pass) |
 | reset with four-state cells | no unknown output | none | `make four-state` (pass) |
 | starting utilization | 53%, square core | 53.42%, 1300.32 um square | `make check-utilization` (pass) |
@@ -52,9 +52,9 @@ Closed:
 - The project's own checks, each seen failing on a bad input, run by `make own-checks` and `make signoff`.
 
 Open, each in `signoff/pending`:
-- Setup at slow (-1.317 ns in the second pass): paths from the context macros and the receive voter that cross the upright transmit contexts.
-- Core clock skew of 0.917 ns at slow: the BIST registers' gated tree arrives late, since it now also carries the macros' BIST clock pins.
-- Clock slew at the typical corner (216 ps at 5 pins), slew and capacitance on a few hundred pins, the fanout of the split SPI clock root, one antenna net, and four crossing items. The third pass (run record *Second full pass*, last section) carries the fixes.
+- Setup at slow (-0.797 ns, 88 endpoints): the receive voter's write-back path at the slow corner with maximum RC.
+- Core clock skew of 0.924 ns at slow: the BIST registers' gated tree starts at the trunk's hub and arrives last.
+- Clock slew at the typical corner (191.6 ps at 4 pins), and slew and capacitance on long nets of the voters and the SPI holding registers (77 and 48 pins at slow).
 - The routing check counts the chip pins on their TopMetal2 bond pads as signals above Metal5. That row starts with `tool:`, and `scripts/check_signal_layers.py` stands in for it.
 - The mutant bar of the general draw (25 of 30 against 26) and the undecided FIFO proof with independent resets.
 
