@@ -4,7 +4,7 @@ Shapinsay-FGX is a fine-grain OTN sub-slot aligner and remapper. A line card's O
 
 ![Placed design](runs/3_place.png)
 
-The picture is the placed design of the run *Second full pass*, which the third pass shares up to the tie moves: pads in grey, macros in red, standard cells in blue. The IR maps are in `runs/ir_map_second_pass.png` and `runs/ir_map_third_pass.png`.
+The picture is the placed design of the run *Third full pass*: pads in grey, macros in red, standard cells in blue. The IR maps are in `runs/ir_map_second_pass.png` and `runs/ir_map_third_pass.png`.
 
 ## Status
 
