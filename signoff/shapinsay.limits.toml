@@ -144,3 +144,9 @@ max = 50000
 [[goal]]
 figure = "bench_words_per_kcycle"
 min = 995
+
+# Die outline of the square core at 53% starting utilization inside the 61-pad ring
+# (2,087 um square, 4,355,569 um2, at the RTL freeze), rounded up
+[[goal]]
+figure = "die_area_um2"
+max = 4360000
