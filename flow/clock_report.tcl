@@ -25,11 +25,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   # Read the extraction back, since the timer sees it only through a SPEF
-  write_spef $reports/clock_${stage}_$corner.spef
-  read_spef $reports/clock_${stage}_$corner.spef
+  extract_corners $reports/clock_$stage [list $corner]
 } else {
   estimate_parasitics -placement
 }

@@ -8,7 +8,7 @@ set failures {}
 set misses {}
 
 set ::clock_tree_built 1
-load_stage $results/5_2_route.odb
+load_stage $results/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Check the routed design
@@ -30,12 +30,7 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 
 # Extract and time both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $results/6_final.spef
-}
+extract_corners $results/6_final
 
 # Leave the transmit outputs out of these figures
 # With both corners loaded, the forwarded clock's latency mixes them. The clock report judges

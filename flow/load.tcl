@@ -28,7 +28,13 @@ proc load_stage {odb} {
 
 proc read_stage_sdc {} {
   read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_func.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  # Read the fitted wire models of the slow and fast corners
+  # A session of one corner has no scene of either name, so it keeps the kit's models.
+  if {[llength [sta::scenes]] > 1} {
+    source $::env(PROJECT_ROOT)/flow/wire_rc.tcl
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
 }
 
 # Write a database and report where it went
@@ -40,3 +46,35 @@ proc save_stage {odb} {
 
 set ::stage_start [clock seconds]
 set_thread_count $::env(NUM_CORES)
+
+# Copy a SPEF with its capacitance scaled through the header's unit
+proc scale_spef {source target scale} {
+  set in [open $source r]
+  set text [read $in]
+  close $in
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 90 "scale_spef: $source has no *C_UNIT 1 PF line"
+  }
+  set out [open $target w]
+  puts -nonewline $out $text
+  close $out
+}
+
+# Extract the routed wires and read them at each corner as sign-off does
+# Sign-off extracts once with the kit's rules and scales capacitance to 1.12 times at the slow
+# corner and 0.88 times at the fast one. Extraction drops the router's patches, so write the
+# database first.
+proc extract_corners {base {scenes {slow fast}}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $base.spef
+  foreach scene $scenes {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $scene]
+    scale_spef $base.spef ${base}_$scene.spef $scale
+    if {[llength $scenes] > 1} {
+      read_spef -corner $scene ${base}_$scene.spef
+    } else {
+      read_spef ${base}_$scene.spef
+    }
+  }
+}

@@ -58,14 +58,11 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# The timer sees extracted parasitics only through a SPEF, so the extraction is written and read back.
+# The timer sees extracted parasitics only through a SPEF, so the extraction is written and read back
+# with the corner's capacitance scale.
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   file mkdir $::env(REPORTS_DIR)
-  set spef [file join $::env(REPORTS_DIR) check_clock_tree_$corner.spef]
-  write_spef $spef
-  read_spef $spef
+  extract_corners [file join $::env(REPORTS_DIR) check_clock_tree] [list $corner]
 } else {
   estimate_parasitics -placement
 }
