@@ -24,9 +24,9 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/1_2_yosys.v
 OPENROAD := openroad -no_splash -exit -threads $(NUM_CORES)
 SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_func.sdc \
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
-STAGE_COMMON := flow/config.mk flow/load.tcl $(SDC)
+STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -72,7 +72,8 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha $(RESULTS_DIR)/2_pdn.odb
 $(eval $(call stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,grt,$(RESULTS_DIR)/4_cts.odb flow/grt.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,drt,$(RESULTS_DIR)/5_1_grt.odb flow/drt.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,finish,$(RESULTS_DIR)/5_2_route.odb flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
+$(eval $(call stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,finish,$(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
 
 cts: $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/4_cts_func.odb: $(STAMPS)/cts.sha $(RESULTS_DIR)/3_place.odb
@@ -94,8 +95,14 @@ drt: $(RESULTS_DIR)/5_2_route.odb
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/drt.sha $(RESULTS_DIR)/5_1_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# Repair on the extracted wires of the routed database
+eco: $(RESULTS_DIR)/5_3_eco.odb
+$(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha $(RESULTS_DIR)/5_2_route.odb
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 finish: $(RESULTS_DIR)/final/6_final.gds
-$(RESULTS_DIR)/final/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_2_route.odb
+$(RESULTS_DIR)/final/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_3_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	mkdir -p $(RESULTS_DIR)/final
 	cd $(RESULTS_DIR) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef final/ && cp 6_final.gds final/6_final.gds
@@ -185,3 +192,11 @@ ir-map: $(RESULTS_DIR)/final/6_final.odb
 # Signal routing held to Metal5 on the final DEF
 check-signal-layers: $(RESULTS_DIR)/final/6_final.gds
 	mkdir -p $(LOGS) && python3 scripts/check_signal_layers.py $(RESULTS_DIR)/final/6_final.def 2>&1 | tee $(LOGS)/check_signal_layers.log
+
+# Hand-off views of the final layout, each read back by the tool that takes it
+views: $(RESULTS_DIR)/final/6_final.gds
+	mkdir -p $(LOGS) && scripts/views.sh $(RESULTS_DIR) 2>&1 | tee $(LOGS)/views.log
+	scripts/views_readback.sh $(RESULTS_DIR)/views 2>&1 | tee $(LOGS)/views_readback.log
+
+test-views-readback:
+	tests/cases/views_readback/run.sh $(RESULTS_DIR)/views

@@ -92,8 +92,10 @@ proc report_slacks {label} {
 set summary [report_slacks "at global route"]
 
 # Repair with the routed wires
+# Keep a tenth of each slew and capacitance limit in hand, because detailed routing and the
+# macros' tighter input limits at the typical corner come after.
 set start [clock seconds]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 proc instance_count {} {
   return [llength [[ord::get_db_block] getInsts]]
 }

@@ -1,0 +1,183 @@
+# Shapinsay-FGX repair on the routed database
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+set ::clock_tree_built 1
+load_stage $results/5_2_route.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left 1 -right 1
+set block [ord::get_db_block]
+
+# Time the routed wires as sign-off does
+foreach scene {slow fast} {
+  read_spef -corner $scene $results/5_2_route_$scene.spef
+}
+
+# Leave the transmit outputs and their delay cells out of repair
+# With both corners loaded, the forwarded clock's latency mixes them, and the clock report judges
+# them one corner a session.
+set_false_path -to [get_ports {tx_data[*] tx_frame}]
+set tx_delays [get_cells -quiet tx_delay_*]
+if {[llength $tx_delays]} {
+  set_dont_touch $tx_delays
+}
+
+proc slack {scene side} {
+  return [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+}
+proc negative_slack {scene side} {
+  return [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]]
+}
+proc report_slacks {label} {
+  set lines {}
+  foreach scene {slow fast} {
+    lappend lines "$label $scene: setup wns [slack $scene max] ns, tns [negative_slack $scene max] ns, hold wns [slack $scene min] ns, tns [negative_slack $scene min] ns"
+  }
+  foreach line $lines { puts $line }
+  return $lines
+}
+# Count slew and capacitance misses; the fanout count crashes this OpenSTA (CheckFanouts)
+proc electrical_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set summary [report_slacks "routed, before repair"]
+lappend summary "slew and capacitance misses before repair: [electrical_count]"
+
+# Keep every cell's place and size, to find what a repair adds, moves or resizes
+proc places {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $found
+}
+
+# Legalize the new, moved and resized cells only
+proc legalize_changes {before} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+
+# Drop the wires of every net on a new, moved or resized cell, and on the cells in the same row beside it
+# A cell placed against a routed neighbour can leave that neighbour's pin without an access point
+# (DRT-1231) unless the neighbour's nets are routed again too.
+proc drop_changed_wires {before} {
+  set block [ord::get_db_block]
+  set reach 3000
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
+  }
+  set boxes [lmap inst $changed {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]
+  }]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return [list [llength $changed] [dict size $touched]]
+}
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+set before [places]
+remove_fillers
+global_route -start_incremental
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+puts "repair on the routed wires took [expr {[clock seconds] - $start}] s"
+set summary [concat $summary [report_slacks "after repair, estimated"]]
+lappend summary "slew and capacitance misses after repair, estimated: [electrical_count]"
+legalize_changes $before
+lassign [drop_changed_wires $before] changed rerouted
+puts "repair changed $changed cells, rerouting $rerouted nets"
+lappend summary "cells added or moved by the repair: $changed, nets rerouted: $rerouted"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Route the changed nets on the router's pinned 8 threads
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_thread_count 8
+proc route {label} {
+  global reports results
+  set start [clock seconds]
+  if {[catch {detailed_route -output_drc $reports/5_3_eco_drc_$label.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+    save_stage $results/5_3_eco_failed.odb
+    utl::error FLW 96 "eco: detailed routing ($label) stopped: $message"
+  }
+  puts "detailed routing ($label) took [expr {[clock seconds] - $start}] s"
+}
+proc violation_count {file} {
+  if {![file exists $file]} { return 0 }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+route first
+set violations [violation_count $reports/5_3_eco_drc_first.rpt]
+set antennas [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
+
+# Repair the antennas of the rerouted nets
+# The router's wires are the source here, so each round takes one iteration.
+set round 0
+while {$antennas > 0 && $round < 3} {
+  incr round
+  set before [places]
+  global_route -start_incremental
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  legalize_changes $before
+  lassign [drop_changed_wires $before] changed rerouted
+  puts "antenna round $round: $changed cells added or moved, rerouting $rerouted nets"
+  global_route -end_incremental
+  route antenna_$round
+  set violations [violation_count $reports/5_3_eco_drc_antenna_$round.rpt]
+  set antennas [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
+}
+lappend summary "router violations: $violations, nets over the antenna ratio: $antennas, antenna rounds: $round"
+
+# Fill the rows again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name $reports/5_3_eco_check.rpt
+
+set file [open $reports/5_3_eco.rpt w]
+foreach line $summary { puts $file $line }
+close $file
+foreach line $summary { puts $line }
+if {$violations} {
+  utl::error FLW 95 "eco: $violations router violations are left, see $reports/5_3_eco_drc_*.rpt"
+}
+save_stage $results/5_3_eco.odb
