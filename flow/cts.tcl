@@ -19,7 +19,7 @@ set cluster_diameter 60
 set buffer_distance 100
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 300.0
-set tap_count 6
+set tap_count 8
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc pad_net {name pin} {
@@ -39,6 +39,13 @@ proc iterm_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [iterm_xy $iterm] }
+  }
+  return {}
+}
+
 proc is_clock_gate {master} {
   return [string match *lgcp* [$master getName]]
 }
@@ -56,13 +63,12 @@ foreach iterm [$core_root getITerms] {
 }
 puts "clock roots: [$core_root getName] [$line_root getName] [$spi_root getName], gated [lmap net $gated_roots {$net getName}]"
 
-# Take the macros' functional clock pins off their net
+# Take the macros' clock pins off their nets
 # The tree builder gives macros a tree of their own, clocked well apart from the registers, so the
-# pins are hung on the register tree's leaves once it is built. The BIST clock pins stay on the
-# gated clock and get their own branches there, because the BIST registers' leaves lie far from
-# most macros and a pin hung on one of them saw a 1.2 ns wire.
+# pins are hung on the register tree's leaves once it is built, the BIST clock pins on the gated
+# tree's leaves.
 set macro_pins {}
-foreach net [list $core_root] {
+foreach net [concat [list $core_root] $gated_roots] {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend macro_pins [list $iterm [$net getName]]
@@ -126,38 +132,42 @@ proc free_point {x y} {
   utl::error FLW 51 "cts: no free place near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
 }
 
-# Group the sinks around the taps by k-means
-set points [lmap iterm $sinks {iterm_xy $iterm}]
-set centres {}
-set count [llength $points]
-for {set k 0} {$k < $tap_count} {incr k} {
-  lappend centres [lindex $points [expr {($k * $count) / $tap_count}]]
-}
-for {set round 0} {$round < 20} {incr round} {
-  set sums [lrepeat $tap_count {0 0 0}]
-  set members {}
-  foreach point $points {
-    lassign $point px py
-    set best 0
-    set best_distance Inf
-    for {set k 0} {$k < $tap_count} {incr k} {
-      lassign [lindex $centres $k] cx cy
-      set distance [expr {abs($px - $cx) + abs($py - $cy)}]
-      if {$distance < $best_distance} {
-        set best $k
-        set best_distance $distance
-      }
-    }
-    lappend members $best
-    lassign [lindex $sums $best] sx sy sn
-    lset sums $best [list [expr {$sx + $px}] [expr {$sy + $py}] [expr {$sn + 1}]]
+# Group points around a number of centres by k-means, and return the centres and each point's group
+proc group_points {points count} {
+  set centres {}
+  set total [llength $points]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lindex $points [expr {($k * $total) / $count}]]
   }
-  set centres [lmap sum $sums {
-    lassign $sum sx sy sn
-    expr {$sn ? [list [expr {$sx / $sn}] [expr {$sy / $sn}]] : [list 0 0]}
-  }]
+  for {set round 0} {$round < 20} {incr round} {
+    set sums [lrepeat $count {0 0 0}]
+    set members {}
+    foreach point $points {
+      lassign $point px py
+      set best 0
+      set best_distance Inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lappend members $best
+      lassign [lindex $sums $best] sx sy sn
+      lset sums $best [list [expr {$sx + $px}] [expr {$sy + $py}] [expr {$sn + 1}]]
+    }
+    set centres [lmap sum $sums {
+      lassign $sum sx sy sn
+      expr {$sn ? [list [expr {$sx / $sn}] [expr {$sy / $sn}]] : [list 0 0]}
+    }]
+  }
+  return [list [lmap centre $centres {free_point {*}$centre}] $members]
 }
-set centres [lmap centre $centres {free_point {*}$centre}]
+
+# Group the sinks around the taps
+lassign [group_points [lmap iterm $sinks {iterm_xy $iterm}] $tap_count] centres members
 
 # Put the hub at the taps' centre of gravity
 set hub_x 0
@@ -252,8 +262,9 @@ for {set i 1} {$i <= $stages} {incr i} {
 set hub_net $net
 
 # Clock the BIST gate from the hub
-# The gate's own tree is as deep as a tap's, so hanging it on a tap would clock the BIST registers
-# and the macros' BIST pins one tree late.
+# The gate is placed beside the hub, and its registers and the macros' BIST clock pins get a trunk
+# of their own below it, with as many stages to its taps as the main branches. The gate's own delay
+# is balanced once the trees are built.
 foreach iterm $gates {
   set inst [$iterm getInst]
   $iterm connect $hub_net
@@ -279,6 +290,39 @@ for {set k 0} {$k < $tap_count} {incr k} {
   lappend tap_nets $net
 }
 
+# Build the gated trunk from each gate to taps among its own sinks
+# Four taps of about 120 sinks each give trees as deep as the main taps' (three levels of eight).
+set gated_tap_count 4
+set gated_tap_nets {}
+foreach root $gated_roots {
+  set gated_sinks {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} { lappend gated_sinks $iterm }
+  }
+  set gate_xy [driver_xy $root]
+  lassign [group_points [lmap iterm $gated_sinks {iterm_xy $iterm}] $gated_tap_count] gated_centres gated_members
+  foreach iterm $gated_sinks { $iterm disconnect }
+
+  # Drive the gated trunk from one buffer beside the gate, whose weak output cannot drive the
+  # branches' wires, and count that buffer as the branches' first stage
+  set gated_root [add_trunk_buffer $root {*}$gate_xy]
+  set gated_stages [expr {max(1, $branch_stages - 1)}]
+  set nets {}
+  foreach centre $gated_centres {
+    set net $gated_root
+    set path [l_path $gate_xy $centre]
+    for {set i 1} {$i <= $gated_stages} {incr i} {
+      set net [add_trunk_buffer $net {*}[point_on_path $path [expr {double($i) / $gated_stages}]]]
+    }
+    lappend nets $net
+  }
+  foreach iterm $gated_sinks member $gated_members {
+    $iterm connect [lindex $nets $member]
+  }
+  puts "gated clock [$root getName]: [llength $gated_sinks] sinks on $gated_tap_count taps"
+  lappend gated_tap_nets {*}$nets
+}
+
 # Move each sink to its tap
 foreach iterm $sinks member $members {
   $iterm connect [lindex $tap_nets $member]
@@ -298,7 +342,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 
 # Build the trees below the taps and on the other clocks
-set clock_nets [concat $tap_nets $gated_roots [list $line_root $spi_root]]
+set clock_nets [concat $tap_nets $gated_tap_nets [list $line_root $spi_root]]
 clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] \
   -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
@@ -330,13 +374,6 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-proc driver_xy {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [iterm_xy $iterm] }
-  }
-  return {}
-}
-
 proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -349,7 +386,7 @@ proc load_count {net} {
 set leaves [dict create]
 dict set leaves [$core_root getName] [concat {*}[lmap net $tap_nets {leaf_nets $net}]]
 foreach net $gated_roots {
-  dict set leaves [$net getName] [leaf_nets $net]
+  dict set leaves [$net getName] [concat {*}[lmap tap $gated_tap_nets {leaf_nets $tap}]]
 }
 foreach entry $macro_pins {
   lassign $entry iterm root
@@ -377,7 +414,7 @@ foreach entry $macro_pins {
 create_ndr -name clock_trunk \
   -width {Metal2:0.40 Metal3:0.40 Metal4:0.40 Metal5:0.40} \
   -spacing {Metal2:0.42 Metal3:0.42 Metal4:0.42 Metal5:0.42}
-foreach net [concat $trunk_nets $tap_nets] {
+foreach net [concat $trunk_nets $tap_nets $gated_tap_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -402,6 +439,44 @@ foreach net [$block getNets] {
   }
   puts "split clock net [$net getName]: [llength $loads] loads behind $groups buffers"
 }
+
+# Bound the clock nets that reach registers and macros
+# The tree builder leaves a few registers on upper-level nets that span hundreds of microns, and
+# their clock pins then miss the clock slew limit at the typical corner. Such far sinks move behind
+# buffers of their own, placed among them.
+set sink_reach [expr {120 * $dbu}]
+set bounded 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [lsearch -exact [list $core_root $line_root $spi_root] $net] >= 0} continue
+  set driver [driver_xy $net]
+  if {$driver eq ""} continue
+  lassign $driver dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    if {[is_clock_gate $master]} continue
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $sink_reach} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+  set groups [expr {([llength $far] + 3) / 4}]
+  lassign [group_points [lmap iterm $far {iterm_xy $iterm}] $groups] centres members
+  for {set k 0} {$k < $groups} {incr k} {
+    set loads {}
+    foreach iterm $far member $members {
+      if {$member == $k} { lappend loads [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
+    if {![llength $loads]} continue
+    lassign [lindex $centres $k] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name clk_near_$bounded \
+      -net_name clk_near_${bounded}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr bounded
+  }
+  puts "[$net getName]: [llength $far] sinks over [expr {$sink_reach / $dbu}] um from the driver, behind $groups buffers"
+}
+puts "added $bounded buffers near far clock sinks"
 
 # Legalize the tree
 detailed_placement
@@ -435,6 +510,75 @@ set tx_delays [get_cells -quiet tx_delay_*]
 set ::clock_tree_built 1
 read_stage_sdc
 estimate_parasitics -placement
+
+# Balance the gated trunk against the main one
+# The gate's own delay and the smaller trees below the gated taps set the BIST registers apart from
+# the rest. One buffer a round goes in at every tap of the side that arrives early, until the mean
+# arrivals at the slow corner lie within half a stage.
+proc subtree_nets {roots} {
+  set names [dict create]
+  set queue $roots
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+        set output [[$iterm getInst] findITerm X]
+        if {$output eq "NULL"} { set output [[$iterm getInst] findITerm Y] }
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return $names
+}
+proc mean_arrivals {gated_names} {
+  set sums {0 0 0 0}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    set side [expr {$net ne "" && [dict exists $gated_names [get_full_name $net]] ? 1 : 0}]
+    lset sums $side [expr {[lindex $sums $side] + $value}]
+    lset sums [expr {$side + 2}] [expr {[lindex $sums [expr {$side + 2}]] + 1}]
+  }
+  lassign $sums main gated main_count gated_count
+  return [list [expr {$main / max(1, $main_count)}] [expr {$gated / max(1, $gated_count)}]]
+}
+proc delay_taps {nets label} {
+  global dbu block
+  set delayed {}
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
+    lassign [driver_xy $net] x y
+    set first [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0]
+    set name clk_balance_${label}_[llength [get_cells -quiet clk_balance_*]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lappend delayed [$first getNet]
+  }
+  return $delayed
+}
+if {[llength $gated_tap_nets]} {
+  # A trunk stage takes 0.11 to 0.17 ns at the slow corner.
+  set stage_delay 0.13
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [mean_arrivals [subtree_nets $gated_tap_nets]] main_mean gated_mean
+    puts [format "balance round %d: mean core clock arrival %.3f ns, gated %.3f ns" $round $main_mean $gated_mean]
+    if {abs($gated_mean - $main_mean) < $stage_delay / 2} break
+    if {$gated_mean > $main_mean} {
+      set tap_nets [delay_taps $tap_nets main]
+    } else {
+      set gated_tap_nets [delay_taps $gated_tap_nets gated]
+    }
+    estimate_parasitics -placement
+  }
+}
 
 # Leave the transmit outputs and their delay cells out of the repair and these figures
 # With both corners loaded, the forwarded clock tx_clk takes its latency from both, and the
