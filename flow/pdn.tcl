@@ -1,5 +1,322 @@
 # Shapinsay-FGX power grid
 
+# Collect the supply shapes and pad pins on the top metals, except those inside the core
+proc top_metal_shapes {block} {
+  set core [$block getCoreArea]
+  set shapes {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMin] > [$core xMin] && [$sbox yMin] > [$core yMin] &&
+            [$sbox xMax] < [$core xMax] && [$sbox yMax] < [$core yMax]} continue
+        if {![$sbox isVia]} {
+          set layer [[$sbox getTechLayer] getName]
+          if {$layer in {TopMetal1 TopMetal2}} {
+            lappend shapes [list [$net getName] $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] \
+              [$sbox getWireShapeType] $sbox]
+          }
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} { set via [$sbox getTechVia] }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {$layer in {TopMetal1 TopMetal2}} {
+            lappend shapes [list [$net getName] $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+              [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] VIA $sbox]
+          }
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isPad]} continue
+    foreach iterm [$inst getITerms] {
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] in {TopMetal1 TopMetal2}} {
+          lappend shapes [list $net [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] PIN $iterm]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# List the boxes that a new shape of a net must keep clear of
+# Same-net pins and same-net shapes lying within an anchor box are left out, because the new shape
+# is meant to overlap them.
+proc obstacles {shapes layer net anchors window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set boxes {}
+  foreach shape $shapes {
+    lassign $shape owner on x0 y0 x1 y1 type
+    if {$on ne $layer || $x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} continue
+    if {$owner eq $net} {
+      if {$type eq "PIN"} continue
+      set inside 0
+      foreach anchor $anchors {
+        lassign $anchor ax0 ay0 ax1 ay1
+        if {$x0 >= $ax0 && $y0 >= $ay0 && $x1 <= $ax1 && $y1 <= $ay1} { set inside 1 }
+      }
+      if {$inside} continue
+    }
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  return $boxes
+}
+
+# Find the left edge between lo and hi, nearest to preferred, where an upright box stays clear
+# The wide rule, if given, is a line width, a side-by-side run and the space needed beyond both.
+proc clear_spot {boxes width y0 y1 lo hi preferred space {wide {}}} {
+  lassign $wide wide_width wide_run wide_space
+  set blocked {}
+  foreach box $boxes {
+    lassign $box ox0 oy0 ox1 oy1
+    set run [expr {min($y1, $oy1) - max($y0, $oy0)}]
+    set need $space
+    if {$wide ne "" && $run > $wide_run && max($width, min($ox1 - $ox0, $oy1 - $oy0)) > $wide_width} {
+      set need [expr {max($space, $wide_space)}]
+    }
+    if {-$run >= $need} continue
+    lappend blocked [list [expr {$ox0 - $need - $width}] [expr {$ox1 + $need}]]
+  }
+  set best ""
+  foreach x [concat $preferred $lo $hi {*}$blocked] {
+    if {$x < $lo || $x > $hi} continue
+    set free 1
+    foreach span $blocked {
+      lassign $span a b
+      if {$x > $a && $x < $b} { set free 0 }
+    }
+    if {$free && ($best eq "" || abs($x - $preferred) < abs($best - $preferred))} { set best $x }
+  }
+  return $best
+}
+
+# Swap x and y of a box when asked
+proc turn {box flip} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$flip ? [list $y0 $x0 $y1 $x1] : $box}]
+}
+
+# Find a TopMetal1 to TopMetal2 via of the grid by the height of its TopMetal2 box
+# With a TopMetal1 width, the via must match it, otherwise the narrowest is taken.
+proc top_via {block tm2_height {tm1_width 0}} {
+  set um [$block getDbUnitsPerMicron]
+  set found ""
+  foreach via [$block getVias] {
+    if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+    foreach box [$via getBoxes] {
+      set size([[$box getTechLayer] getName]) [list [$box getDX] [$box getDY]]
+    }
+    set width [lindex $size(TopMetal1) 0]
+    if {[lindex $size(TopMetal2) 1] != $tm2_height || ($tm1_width && $width != $tm1_width)} continue
+    if {$found eq "" || $width < $found_width} {
+      set found $via
+      set found_width $width
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 21 "pdn: the grid has no TopMetal1 to TopMetal2 via [expr {$tm2_height / double($um)}] um high"
+  }
+  return $found
+}
+
+# Join the pad straps to the core ring
+# On the north and south sides pdngen stops every pad strap 2 um short of the ring on its own layer,
+# so these straps reach no ring. Each VDD strap is lengthened onto the VDD ring, and each VSS strap
+# gets a TopMetal1 bridge from its pad rail, under the VDD ring, to a via on the VSS ring. pdngen
+# also leaves the VDD pads on every side without a VDD strap of their own, so one is added.
+proc join_pad_straps {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set tm1 [$tech findLayer TopMetal1]
+  set tm2 [$tech findLayer TopMetal2]
+  set tm1_space [$tm1 getSpacing]
+  set tm2_space [$tm2 getSpacing]
+
+  # Take TM2.bR from the kit's layout rules, because the LEF leaves it out
+  # TopMetal2 lines wider than 5 um that run side by side for more than 50 um need 5 um.
+  set um [$block getDbUnitsPerMicron]
+  set tm2_wide_space [expr {5 * $um}]
+  set tm2_wide [list [expr {5 * $um}] [expr {50 * $um}] $tm2_wide_space]
+
+  # Find the rings, TopMetal2 across and TopMetal1 upright
+  foreach net {VDD VSS} {
+    set swire($net) [lindex [[$block findNet $net] getSWires] 0]
+    set across {}
+    set upright {}
+    foreach sbox [$swire($net) getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] ne "RING"} continue
+      set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {[[$sbox getTechLayer] getName] eq "TopMetal2"} { lappend across $box } else { lappend upright $box }
+    }
+    set across [lsort -integer -index 1 $across]
+    set upright [lsort -integer -index 0 $upright]
+    set ring($net,south) [lindex $across 0]
+    set ring($net,north) [lindex $across end]
+    set ring($net,west) [lindex $upright 0]
+    set ring($net,east) [lindex $upright end]
+  }
+  set ring_x0 [lindex $ring(VDD,south) 0]
+  set ring_x1 [lindex $ring(VDD,south) 2]
+  set ring_width [expr {[lindex $ring(VSS,south) 3] - [lindex $ring(VSS,south) 1]}]
+  set bridge_via [top_via $block $ring_width]
+  foreach box [$bridge_via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "TopMetal1"} { set bridge_width [$box getDX] }
+  }
+  puts "pad strap bridges: [expr {$bridge_width / double($um)}] um TopMetal1 with [$bridge_via getName]"
+
+  # Lengthen the VDD straps onto the VDD ring
+  set shapes [top_metal_shapes $block]
+  foreach side {south north} {
+    lassign $ring(VDD,$side) rx0 ry0 rx1 ry1
+    set extended($side) 0
+    set skipped($side) 0
+    foreach shape $shapes {
+      lassign $shape net layer x0 y0 x1 y1 type sbox
+      if {$net ne "VDD" || $layer ne "TopMetal2" || $type ne "STRIPE" || $x0 < $ring_x0 || $x1 > $ring_x1} continue
+      if {$side eq "south" ? $y1 >= $ry0 || $y0 >= $ry0 : $y0 <= $ry1 || $y1 <= $ry1} continue
+      set piece [expr {$side eq "south" ? [list $y1 $ry1] : [list $ry0 $y0]}]
+      set boxes [obstacles $shapes TopMetal2 VDD [list $ring(VDD,$side) [lrange $shape 2 5]] \
+        [list [expr {$x0 - $tm2_wide_space}] [expr {[lindex $piece 0] - $tm2_wide_space}] \
+              [expr {$x1 + $tm2_wide_space}] [expr {[lindex $piece 1] + $tm2_wide_space}]]]
+      if {[clear_spot $boxes [expr {$x1 - $x0}] {*}$piece $x0 $x0 $x0 $tm2_space $tm2_wide] eq ""} {
+        puts "pad strap skipped: VDD TopMetal2 x [expr {$x0 / double($um)}]-[expr {$x1 / double($um)}] $side, no room to reach the ring"
+        incr skipped($side)
+        continue
+      }
+      odb::dbSBox_destroy $sbox
+      if {$side eq "south"} {
+        odb::dbSBox_create $swire(VDD) $tm2 $x0 $y0 $x1 $ry1 STRIPE
+      } else {
+        odb::dbSBox_create $swire(VDD) $tm2 $x0 $ry0 $x1 $y1 STRIPE
+      }
+      incr extended($side)
+    }
+  }
+
+  # Add a VDD strap for each VDD pad that has none of its own
+  # pdngen puts a VSS strap in the middle of these pads, so the new strap goes beside it. The work
+  # is done as if the strap ran upright, turning the east and west sides by swapping x and y.
+  set shapes [top_metal_shapes $block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
+    set pad [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+    if {[lindex $pad 3] <= [lindex $ring(VDD,south) 1]} {
+      set side south
+    } elseif {[lindex $pad 1] >= [lindex $ring(VDD,north) 3]} {
+      set side north
+    } elseif {[lindex $pad 2] <= [lindex $ring(VDD,west) 0]} {
+      set side west
+    } else {
+      set side east
+    }
+    set flip [expr {$side in {west east}}]
+    set outward [expr {$side in {south west}}]
+    lassign [turn $pad $flip] pad_x0 - pad_x1
+    lassign [turn $ring(VDD,$side) $flip] rx0 ry0 rx1 ry1
+    set own 0
+    set rail ""
+    foreach shape $shapes {
+      lassign $shape net layer
+      lassign [turn [lrange $shape 2 5] $flip] x0 y0 x1 y1
+      set type [lindex $shape 6]
+      if {$net ne "VDD" || $layer ne "TopMetal2" || min($x1, $pad_x1) <= max($x0, $pad_x0)} continue
+      if {$type eq "STRIPE" && ($outward ? $y0 < $ry0 : $y1 > $ry1)} { set own 1 }
+      if {$type eq "PIN" && [[lindex $shape 7] getInst] eq $inst &&
+          ($rail eq "" || ($outward ? $y1 > [lindex $rail 3] : $y0 < [lindex $rail 1]))} {
+        set rail [list $x0 $y0 $x1 $y1]
+      }
+    }
+    if {$own || $rail eq ""} continue
+    lassign $rail px0 py0 px1 py1
+    set width $ring_width
+    set span [expr {$outward ? [list $py0 $ry1] : [list $ry0 $py1]}]
+    set window [list [expr {$px0 - $tm2_wide_space - $width}] [expr {[lindex $span 0] - $tm2_wide_space}] \
+      [expr {$px1 + $tm2_wide_space}] [expr {[lindex $span 1] + $tm2_wide_space}]]
+    set boxes {}
+    foreach box [obstacles $shapes TopMetal2 VDD [list $ring(VDD,$side)] [turn $window $flip]] {
+      lappend boxes [turn $box $flip]
+    }
+    set x [clear_spot $boxes $width {*}$span $px0 [expr {$px1 - $width}] \
+      [expr {($pad_x0 + $pad_x1 - $width) / 2}] $tm2_space $tm2_wide]
+    if {$x eq ""} {
+      puts "pad strap skipped: [$inst getName] has no room for a VDD strap"
+      continue
+    }
+    set strap [turn [list $x [lindex $span 0] [expr {$x + $width}] [lindex $span 1]] $flip]
+    odb::dbSBox_create $swire(VDD) $tm2 {*}$strap STRIPE
+    if {$flip} {
+      set via [top_via $block $width [expr {$ry1 - $ry0}]]
+      odb::dbSBox_create $swire(VDD) $via [expr {($ry0 + $ry1) / 2}] [expr {$x + $width / 2}] STRIPE
+    }
+    puts "added a VDD strap for [$inst getName] on the $side side, [join [lmap value $strap {expr {$value / double($um)}}]]"
+    incr added
+  }
+
+  # Bridge the VSS straps to the VSS ring on TopMetal1
+  set shapes [top_metal_shapes $block]
+  foreach side {south north} {
+    lassign $ring(VSS,$side) rx0 ry0 rx1 ry1
+    set near [expr {$side eq "south" ? [lindex $ring(VDD,south) 1] : [lindex $ring(VDD,north) 3]}]
+    set bridged($side) 0
+    foreach shape $shapes {
+      lassign $shape net layer x0 y0 x1 y1 type
+      if {$net ne "VSS" || $layer ne "TopMetal2" || $type ne "STRIPE" || $x0 < $ring_x0 || $x1 > $ring_x1} continue
+      if {$side eq "south" ? $y0 >= $near : $y1 <= $near} continue
+      set span [expr {$side eq "south" ? [list $y0 $ry1] : [list $ry0 $y1]}]
+
+      # Leave a strap alone once a TopMetal1 shape joins it to the ring
+      set joined 0
+      foreach other $shapes {
+        lassign $other other_net other_layer ox0 oy0 ox1 oy1 other_type
+        if {$other_net eq "VSS" && $other_layer eq "TopMetal1" && $other_type ni {VIA PIN} &&
+            min($ox1, $x1) > max($ox0, $x0) && min($oy1, $y1) > max($oy0, $y0) &&
+            min($oy1, $ry1) > max($oy0, $ry0)} {
+          set joined 1
+        }
+      }
+      if {$joined} continue
+
+      # Centre the bridge on a strap that is narrower than the bridge
+      # The middle is rounded down to 10 nm, so that the via centre stays on the 5 nm grid.
+      set middle [expr {($x0 + $x1 - $bridge_width) / 20 * 10}]
+      if {$x1 - $x0 >= $bridge_width} {
+        set lo $x0
+        set hi [expr {$x1 - $bridge_width}]
+      } else {
+        set lo $middle
+        set hi $middle
+      }
+      set boxes [obstacles $shapes TopMetal1 VSS [list [lrange $shape 2 5]] \
+        [list [expr {$lo - $tm1_space - $bridge_width}] [expr {[lindex $span 0] - $tm1_space}] \
+              [expr {$hi + $bridge_width + $tm1_space}] [expr {[lindex $span 1] + $tm1_space}]]]
+      set x [clear_spot $boxes $bridge_width {*}$span $lo $hi $middle $tm1_space]
+      if {$x eq ""} {
+        puts "pad strap skipped: VSS TopMetal2 x [expr {$x0 / double($um)}]-[expr {$x1 / double($um)}] $side, no clear place for a bridge"
+        incr skipped($side)
+        continue
+      }
+      odb::dbSBox_create $swire(VSS) $tm1 $x [lindex $span 0] [expr {$x + $bridge_width}] [lindex $span 1] STRIPE
+      odb::dbSBox_create $swire(VSS) $bridge_via [expr {$x + $bridge_width / 2}] [expr {($ry0 + $ry1) / 2}] STRIPE
+      incr bridged($side)
+    }
+  }
+  foreach side {south north} {
+    puts "pad straps $side: $extended($side) VDD lengthened, $bridged($side) VSS bridged, $skipped($side) skipped"
+  }
+  puts "pad straps: $added VDD straps added for VDD pads"
+}
+
+# Stop here when a caller sources the file for its procs alone
+# The pad ring test joins the straps of a placed copy this way.
+if {[info exists ::pdn_procs_only]} return
+
 source $::env(PROJECT_ROOT)/flow/load.tcl
 load_stage $::env(RESULTS_DIR)/2_scan.odb
 
@@ -69,6 +386,7 @@ add_pdn_connect -grid upright_macros -layers {Metal4 TopMetal1}
 add_pdn_connect -grid upright_macros -layers {TopMetal1 TopMetal2}
 
 pdngen
+join_pad_straps
 
 # Check that every supply pin is on a supply net
 # The grid's own connectivity is checked after placement, once the cells stand on the rows.

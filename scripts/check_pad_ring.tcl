@@ -172,4 +172,102 @@ if {$first ne "u_pads.u_pad_core_clk"} {
   finding "the south side's pad nearest the southwest corner is $first, not u_pads.u_pad_core_clk"
 }
 
+# Collect each supply net's shapes outside the core
+# A via stands for its two metal boxes, which share a via number.
+set core [$block getCoreArea]
+set via_count 0
+foreach net {VDD VSS} {
+  set supply_shapes($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] > [$core xMin] && [$sbox yMin] > [$core yMin] &&
+          [$sbox xMax] < [$core xMax] && [$sbox yMax] < [$core yMax]} continue
+      if {![$sbox isVia]} {
+        lappend supply_shapes($net) [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] \
+          [$sbox xMax] [$sbox yMax] [expr {[$sbox getWireShapeType] eq "RING"}] ""]
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      lassign [$sbox getViaXY] x y
+      incr via_count
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne [$via getBottomLayer] && $layer ne [$via getTopLayer]} continue
+        lappend supply_shapes($net) [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] 0 $via_count]
+      }
+    }
+  }
+}
+
+# Check that every core supply pad is joined to the core ring of its net
+# The search starts from the shapes that overlap the pad and follows same-layer overlaps and vias,
+# but only within the stretch between the pad and the core.
+set supply_pads 0
+set joined_pads 0
+foreach inst $pads {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} continue
+  incr supply_pads
+  set net [dict get $supply_kinds $master]
+  set pad [$inst getBBox]
+  set window [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]
+  switch [side_of $inst] {
+    south { lset window 3 [$core yMin] }
+    north { lset window 1 [$core yMax] }
+    west { lset window 2 [$core xMin] }
+    east { lset window 0 [$core xMax] }
+  }
+  lassign $window wx0 wy0 wx1 wy1
+
+  # Clip the shapes to the stretch
+  set nodes {}
+  foreach shape $supply_shapes($net) {
+    lassign $shape layer x0 y0 x1 y1 ring via
+    set x0 [expr {max($x0, $wx0)}]
+    set y0 [expr {max($y0, $wy0)}]
+    set x1 [expr {min($x1, $wx1)}]
+    set y1 [expr {min($y1, $wy1)}]
+    if {$x1 > $x0 && $y1 > $y0} {
+      lappend nodes [list $layer $x0 $y0 $x1 $y1 $ring $via]
+    }
+  }
+
+  # Walk from the pad towards a ring
+  set queue {}
+  set seen [lrepeat [llength $nodes] 0]
+  for {set i 0} {$i < [llength $nodes]} {incr i} {
+    lassign [lindex $nodes $i] layer x0 y0 x1 y1
+    if {$x1 > [$pad xMin] && $x0 < [$pad xMax] && $y1 > [$pad yMin] && $y0 < [$pad yMax]} {
+      lappend queue $i
+      lset seen $i 1
+    }
+  }
+  set joined 0
+  while {[llength $queue] && !$joined} {
+    set queue [lassign $queue i]
+    lassign [lindex $nodes $i] layer x0 y0 x1 y1 ring via
+    if {$ring} {
+      set joined 1
+      break
+    }
+    for {set j 0} {$j < [llength $nodes]} {incr j} {
+      if {[lindex $seen $j]} continue
+      lassign [lindex $nodes $j] other ox0 oy0 ox1 oy1 - other_via
+      if {($via ne "" && $other_via eq $via) ||
+          ($other eq $layer && $ox0 <= $x1 && $x0 <= $ox1 && $oy0 <= $y1 && $y0 <= $oy1)} {
+        lappend queue $j
+        lset seen $j 1
+      }
+    }
+  }
+  if {$joined} {
+    incr joined_pads
+  } else {
+    finding "[$inst getName] is not joined to the $net core ring"
+  }
+}
+puts "core supply pads joined to their core ring: $joined_pads of $supply_pads"
+
 finish
