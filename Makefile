@@ -26,7 +26,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -200,3 +200,7 @@ views: $(RESULTS_DIR)/final/6_final.gds
 
 test-views-readback:
 	tests/cases/views_readback/run.sh $(RESULTS_DIR)/views
+
+# Pad tables of the integration notes, printed from the final database
+pad-table: $(RESULTS_DIR)/final/6_final.odb
+	$(OPENROAD) scripts/pad_table.tcl
