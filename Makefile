@@ -143,10 +143,11 @@ FORCE:
 tcl:
 	$(OPENROAD) $(SCRIPT)
 
-# Line FIFO proof with independent resets, outside CI
+# Line FIFO proof with independent resets, by k-induction with proven invariants
 formal:
 	mkdir -p build/formal
-	cd tests/formal && timeout 3600 sby -f -d $(ROOT)/build/formal/pdr line_fifo.sby pdr
+	cd tests/formal && timeout 1200 sby -f -d $(ROOT)/build/formal/prove line_fifo.sby prove
+	cd build/formal && sby --statusfmt csv prove
 
 # Own sign-off checks on the final views
 check-pad-ring: $(RESULTS_DIR)/final/6_final.gds
@@ -163,7 +164,7 @@ check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
 	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
 
 test-own-checks:
-	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map; do tests/cases/$$case/run.sh || exit 1; done
+	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map line_fifo_proof pad_table; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:
