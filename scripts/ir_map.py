@@ -353,7 +353,7 @@ def image(options):
             if spot["rail"] != rail:
                 continue
             x, y = float(spot["x_um"]), float(spot["y_um"])
-            x0, y0 = (x // 100) * 100, (y // 100) * 100
+            x0, y0 = x - 50, y - 50
             canvas.shapes(marks).insert(kdb.DPath([kdb.DPoint(offset + x0, y0), kdb.DPoint(offset + x0 + 100, y0),
                                                    kdb.DPoint(offset + x0 + 100, y0 + 100), kdb.DPoint(offset + x0, y0 + 100),
                                                    kdb.DPoint(offset + x0, y0)], 6.0))

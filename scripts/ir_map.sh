@@ -37,7 +37,7 @@ case "$out" in
     *) out=$PWD/$out ;;
 esac
 mkdir -p "$out"
-rm -f "$out"/{summary.txt,hotspots.csv,outline.csv,ir_map.png,VDD.csv,VSS.csv,VDD_1x.csv,VSS_1x.csv}
+rm -f "$out"/{summary.txt,hotspots.csv,hotspots.txt,outline.csv,ir_map.png,VDD.csv,VSS.csv,VDD_1x.csv,VSS_1x.csv}
 rm -f "$out/design.spef"
 if [ "$(realpath "$database")" != "$(realpath "$out/design.odb")" ]; then
     cp "$database" "$out/design.odb"
@@ -79,7 +79,7 @@ if [ -z "$saif" ]; then
         --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -Itb \
         "$out/cells.v" "${models[@]}" "$out/netlist.v" "${bench_files[@]}" scripts/ir_map_trace.sv \
         > "$out/verilator.log" 2>&1 || fail "verilator, see $out/verilator.log"
-    make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+    make -s -C "$out/obj" -f Vbench.mk -j "${NUM_CORES:-4}" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
         >> "$out/verilator.log" 2>&1 || fail "compile, see $out/verilator.log"
     echo "ir_map: built in $((SECONDS - start)) s"
 

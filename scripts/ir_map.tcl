@@ -84,6 +84,7 @@ close $lef
 # runs and the core ring's straps (on the neighbouring pads for VDD, on the pad itself for VSS)
 # land. psm takes the TopMetal2 nodes inside it.
 set nets {VDD VSS}
+set sources {}
 foreach net $nets {
   set pin [string tolower $net]
   set file [open $out/$net.vsrc w]
@@ -108,6 +109,7 @@ foreach net $nets {
     set y [expr {([$band yMin] + [$band yMax]) / 2000.0}]
     set size [expr {min([$band dx], [$band dy]) / 1000.0}]
     puts $file "$x,$y,$size,[expr {$net eq "VDD" ? $supply : 0.0}]"
+    dict lappend sources $net [$inst getName]
     puts "ir_map: $net source at [$inst getName] ($x, $y), $size um"
     incr count
   }
@@ -188,88 +190,207 @@ foreach net $nets {
   }
 }
 
-# Find the hot spots on a 100 um grid
-# A box is a hot spot when its worst drop is at least half the rail's worst and the highest among
-# its eight neighbours. Of two equal neighbours the one with the lower key is taken. The cells
-# named are the three in the box that draw the most current.
-set box 100.0
+# Sort the core instances by kind and place
 set macros [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set inst
 }]
-proc nearest_macro {x y} {
-  global macros
-  set best ""
-  set best_distance 1e9
-  foreach inst $macros {
-    set bbox [$inst getBBox]
-    set dx [expr {max([$bbox xMin] / 1000.0 - $x, 0.0, $x - [$bbox xMax] / 1000.0)}]
-    set dy [expr {max([$bbox yMin] / 1000.0 - $y, 0.0, $y - [$bbox yMax] / 1000.0)}]
-    set distance [expr {hypot($dx, $dy)}]
-    if {$distance < $best_distance} {
-      set best [$inst getName]
-      set best_distance $distance
-    }
+set cells {}
+foreach entry $core_insts {
+  lassign $entry name inst_w
+  set db_inst [$block findInst $name]
+  set master [[$db_inst getMaster] getName]
+  set bbox [$db_inst getBBox]
+  if {[[$db_inst getMaster] isBlock]} {
+    set kind macro
+  } elseif {[regexp {^clk_(trunk|split)_} $name]} {
+    set kind trunk
+  } elseif {[regexp {^clk(buf|load)} $name]} {
+    set kind clock_tree
+  } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
+    set kind register
+  } else {
+    set kind logic
   }
-  return [list $best $best_distance]
+  lappend cells [list $name $kind [expr {$scale * $inst_w / $supply}] \
+    [expr {[$bbox xMin] / 1000.0}] [expr {[$bbox yMin] / 1000.0}] [expr {[$bbox xMax] / 1000.0}] [expr {[$bbox yMax] / 1000.0}]]
 }
 
-foreach entry $core_insts {
-  set draws([lindex $entry 0]) [lindex $entry 1]
+# Distance from a point to a box, zero inside it
+proc box_distance {x y x0 y0 x1 y1} {
+  return [expr {hypot(max($x0 - $x, 0.0, $x - $x1), max($y0 - $y, 0.0, $y - $y1))}]
 }
-set report [open $out/hotspots.csv w]
-puts $report "rail,rank,x_um,y_um,drop_mv,drop_pct,nearest_macro,macro_distance_um,largest_loads"
+
+# Collect each rail's straps on the top two layers
+# TopMetal1 runs north and TopMetal2 east, so a box's long side tells a strap from a via landing.
 foreach net $nets {
-  array unset box_drop
-  array unset box_nodes
-  foreach node $drops($net) {
-    lassign $node drop x y inst
-    set key "[expr {int(floor($x / $box))}],[expr {int(floor($y / $box))}]"
-    if {![info exists box_drop($key)]} {
-      set box_drop($key) $node
-      set box_nodes($key) {}
-    }
-    if {[info exists draws($inst)]} {
-      lappend box_nodes($key) [list $inst $draws($inst)]
-    }
-  }
-  set peaks {}
-  foreach key [array names box_drop] {
-    lassign [split $key ,] column row
-    set drop [lindex $box_drop($key) 0]
-    set peak 1
-    foreach dc {-1 0 1} {
-      foreach dr {-1 0 1} {
-        set other "[expr {$column + $dc}],[expr {$row + $dr}]"
-        if {$other eq $key || ![info exists box_drop($other)]} {
-          continue
-        }
-        set other_drop [lindex $box_drop($other) 0]
-        if {$other_drop > $drop || ($other_drop == $drop && $other < $key)} {
-          set peak 0
-        }
+  set straps($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set x0 [expr {[$box xMin] / 1000.0}]
+      set y0 [expr {[$box yMin] / 1000.0}]
+      set x1 [expr {[$box xMax] / 1000.0}]
+      set y1 [expr {[$box yMax] / 1000.0}]
+      if {($layer eq "TopMetal1" && $y1 - $y0 > $x1 - $x0) || ($layer eq "TopMetal2" && $x1 - $x0 > $y1 - $y0)} {
+        lappend straps($net) [list $layer $x0 $y0 $x1 $y1]
       }
     }
-    if {$peak && $drop >= 0.5 * $worst($net)} {
-      lappend peaks $box_drop($key)
-    }
-  }
-  set rank 0
-  foreach node [lrange [lsort -real -decreasing -index 0 $peaks] 0 7] {
-    lassign $node drop x y inst
-    incr rank
-    set key "[expr {int(floor($x / $box))}],[expr {int(floor($y / $box))}]"
-    lassign [nearest_macro $x $y] macro distance
-    set names [join [lmap entry [lrange [lsort -real -decreasing -index 1 [lsort -unique $box_nodes($key)]] 0 2] {
-      lindex $entry 0
-    }] " "]
-    puts $report [format "%s,%d,%.1f,%.1f,%.2f,%.3f,%s,%.0f,%s" $net $rank $x $y [expr {$drop * 1e3}] \
-      [expr {100.0 * $drop / $supply}] $macro $distance $names]
-    puts [format "ir_map: %s hot spot %d at (%.0f, %.0f) um, %.2f mV, %.0f um from %s, largest loads %s" \
-      $net $rank $x $y [expr {$drop * 1e3}] $distance $macro $names]
   }
 }
+
+# Find the hot spots
+# A hot spot is the worst node not within 100 um of a worse hot spot, with at least half of the
+# rail's worst drop. The cells named are those whose centres lie within 50 um of it (macros by
+# their outline), by current at 1.25 times the power.
+set spacing 100.0
+set reach 50.0
+set spot_count 5
+set kinds {trunk clock_tree macro register logic}
+set report [open $out/hotspots.csv w]
+puts $report "rail,rank,x_um,y_um,drop_mv,drop_pct,nearest_macro,macro_distance_um,[join [lmap kind $kinds {string cat $kind _ma}] ,],largest_loads,pad,pad_distance_um,topmetal1_strap_um,topmetal1_width_um,topmetal2_strap_um,topmetal2_width_um"
+set text [open $out/hotspots.txt w]
+foreach net $nets {
+  set spots {}
+  foreach node $drops($net) {
+    lassign $node drop x y
+    if {$drop < 0.5 * $worst($net) || [llength $spots] == $spot_count} {
+      break
+    }
+    set apart 1
+    foreach spot $spots {
+      if {hypot($x - [lindex $spot 1], $y - [lindex $spot 2]) < $spacing} {
+        set apart 0
+        break
+      }
+    }
+    if {$apart} {
+      lappend spots $node
+    }
+  }
+
+  set rank 0
+  foreach spot $spots {
+    lassign $spot drop x y
+    incr rank
+
+    # Add up the current nearby by kind
+    foreach kind $kinds {
+      set kind_amps($kind) 0.0
+    }
+    set near {}
+    set macro ""
+    set macro_distance 1e9
+    foreach cell $cells {
+      lassign $cell name kind amps x0 y0 x1 y1
+      if {$kind eq "macro"} {
+        set distance [box_distance $x $y $x0 $y0 $x1 $y1]
+        if {$distance < $macro_distance} {
+          set macro $name
+          set macro_distance $distance
+        }
+      } else {
+        set distance [expr {hypot(($x0 + $x1) / 2.0 - $x, ($y0 + $y1) / 2.0 - $y)}]
+      }
+      if {$distance <= $reach} {
+        set kind_amps($kind) [expr {$kind_amps($kind) + $amps}]
+        lappend near [list $name $kind $amps]
+      }
+    }
+    set near [lsort -real -decreasing -index 2 $near]
+
+    # Find the nearest pad and the straps over the spot
+    set pad ""
+    set pad_distance 1e9
+    set file [open $out/$net.vsrc]
+    set index 0
+    foreach source [split [string trim [read $file]] \n] {
+      lassign [split $source ,] pad_x pad_y
+      set distance [expr {abs($pad_x - $x) + abs($pad_y - $y)}]
+      if {$distance < $pad_distance} {
+        set pad [lindex [dict get $sources $net] $index]
+        set pad_distance $distance
+      }
+      incr index
+    }
+    close $file
+    foreach layer {TopMetal1 TopMetal2} {
+      set strap($layer) {- - 1e9}
+    }
+    foreach box $straps($net) {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer eq "TopMetal1" && $y >= $y0 && $y <= $y1} {
+        set offset [expr {abs(($x0 + $x1) / 2.0 - $x)}]
+        set place [expr {($x0 + $x1) / 2.0}]
+        set width [expr {$x1 - $x0}]
+      } elseif {$layer eq "TopMetal2" && $x >= $x0 && $x <= $x1} {
+        set offset [expr {abs(($y0 + $y1) / 2.0 - $y)}]
+        set place [expr {($y0 + $y1) / 2.0}]
+        set width [expr {$y1 - $y0}]
+      } else {
+        continue
+      }
+      if {$offset < [lindex $strap($layer) 2]} {
+        set strap($layer) [list $place $width $offset]
+      }
+    }
+
+    set names [join [lmap entry [lrange $near 0 2] {lindex $entry 0}] " "]
+    set strap_fields {}
+    foreach layer {TopMetal1 TopMetal2} {
+      lassign $strap($layer) place width
+      lappend strap_fields [expr {$place eq "-" ? "-,-" : [format "%.1f,%.1f" $place $width]}]
+    }
+    puts $report [format "%s,%d,%.1f,%.1f,%.2f,%.3f,%s,%.0f,%s,%s,%s,%.0f,%s" $net $rank $x $y \
+      [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply}] $macro $macro_distance \
+      [join [lmap kind $kinds {format %.3f [expr {$kind_amps($kind) * 1e3}]}] ,] $names $pad $pad_distance \
+      [join $strap_fields ,]]
+    puts [format "ir_map: %s hot spot %d at (%.0f, %.0f) um, %.2f mV, %.0f um from %s, largest loads %s" \
+      $net $rank $x $y [expr {$drop * 1e3}] $macro_distance $macro $names]
+    puts $text [format "%s hot spot %d at (%.1f, %.1f) um: %.2f mV (%.3f%%)" $net $rank $x $y [expr {$drop * 1e3}] \
+      [expr {100.0 * $drop / $supply}]]
+    puts $text [format "  current within %.0f um at %.2f times the power: %s" $reach $scale \
+      [join [lmap kind $kinds {format "%s %.2f mA" $kind [expr {$kind_amps($kind) * 1e3}]}] ", "]]
+    foreach kind $kinds {
+      set members [lsearch -all -inline -index 1 $near $kind]
+      if {[llength $members] > 0} {
+        puts $text [format "  %-10s %4d cells, largest %s" $kind [llength $members] [join [lmap entry [lrange $members 0 2] {
+          format "%s %.3f mA" [lindex $entry 0] [expr {[lindex $entry 2] * 1e3}]
+        }] ", "]]
+      }
+    }
+    puts $text [format "  nearest macro %s at %.0f um, nearest pad %s at %.0f um along x and y" $macro $macro_distance $pad $pad_distance]
+    foreach layer {TopMetal1 TopMetal2} {
+      lassign $strap($layer) place width offset
+      if {$place eq "-"} {
+        puts $text "  no $layer strap of $net crosses the spot"
+      } else {
+        puts $text [format "  %s strap at %s = %.1f um, %.1f um wide, %.1f um away" $layer \
+          [expr {$layer eq "TopMetal1" ? "x" : "y"}] $place $width $offset]
+      }
+    }
+  }
+}
+
+# Give the drop at every trunk buffer
+puts $text "\nclock trunk buffers, drop at their own supply pins at $scale times the power"
+foreach net $nets {
+  foreach node $drops($net) {
+    set node_drop($net,[lindex $node 3]) [lindex $node 0]
+  }
+}
+foreach cell [lsort -index 0 -dictionary [lsearch -all -inline -index 1 $cells trunk]] {
+  lassign $cell name kind amps x0 y0 x1 y1
+  set vdd_drop [expr {[info exists node_drop(VDD,$name)] ? $node_drop(VDD,$name) * 1e3 : -1}]
+  set vss_drop [expr {[info exists node_drop(VSS,$name)] ? $node_drop(VSS,$name) * 1e3 : -1}]
+  puts $text [format "  %-14s at (%6.1f, %6.1f) um, %.3f mA, VDD %.2f mV, VSS %.2f mV" $name \
+    [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [expr {$amps * 1e3}] $vdd_drop $vss_drop]
+}
 close $report
+close $text
 
 # Write the outlines for the picture
 set outline [open $out/outline.csv w]
