@@ -26,7 +26,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -164,7 +164,7 @@ check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
 	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
 
 test-own-checks:
-	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table; do tests/cases/$$case/run.sh || exit 1; done
+	for case in check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:
@@ -209,3 +209,7 @@ pad-table: $(RESULTS_DIR)/final/6_final.odb
 # Power-virus evidence from the IR map's trace
 virus-report: $(RESULTS_DIR)/final/6_final.odb
 	mkdir -p $(LOGS) && scripts/virus_report.sh $(RESULTS_DIR)/final/6_final.odb 2>&1 | tee $(LOGS)/virus_report.log
+
+# Memory BIST on the routed netlist, without delays and with SDF at slow and fast
+bist-gatesim: $(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb
+	mkdir -p $(LOGS) && BIST_THREADS=2 scripts/bist_gatesim.sh $(RESULTS_DIR)/final/6_final.v 2>&1 | tee $(LOGS)/bist_gatesim.log
