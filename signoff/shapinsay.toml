@@ -41,6 +41,10 @@ sdc = ["flow/shapinsay_shift.sdc"]
 name = "bist"
 sdc = ["flow/shapinsay_bist.sdc"]
 
+# Average the workload's power over its traffic, not over its reset and set-up writes
+[power]
+from_ns = "traffic_start_ns"
+
 # Output pads drive the board's 10 pF, above their Liberty limits
 [[timing.macro_pin]]
 name = ["u_pads.u_pad_tx_clk/pad", "u_pads.u_pad_tx_frame/pad", "u_pads.u_pad_tx_data_*/pad", "u_pads.u_pad_spi_miso/pad"]

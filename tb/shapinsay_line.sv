@@ -16,15 +16,16 @@ module shapinsay_line
 
   shapinsay_model model;
 
-  // Receive clock
+  // Receive clock, held low while rx_hold is set
   realtime rx_period = 10.0;
   bit rx_run = 0;
+  bit rx_hold = 0;
 
   initial begin
     rx_clk = 0;
     wait (rx_run);
     forever begin
-      #(rx_period / 2.0) rx_clk = 1;
+      #(rx_period / 2.0) rx_clk = !rx_hold;
       #(rx_period / 2.0) rx_clk = 0;
     end
   end

@@ -285,6 +285,7 @@ module shapinsay_tb;
     bring_up('1, 1, 1);
     start = cycles;
     $display("%0t ns: traffic starts", $realtime);
+    $display("FIGURE traffic_start_ns %0d", longint'($realtime));
     start_traffic();
     while (cycles - start < 48000) random_read();
     final_checks();
@@ -793,16 +794,49 @@ module shapinsay_tb;
     line.garbage_next = 1;
   endtask
 
+  // Stop the line clock after a transmit word other than zero
+  task automatic stop_line_clock();
+    for (int i = 0; i < 2 * FG_WORDS; i++) begin
+      @(negedge tx_clk);
+      if (tx_data !== 16'h0000) begin
+        line.rx_hold = 1;
+        $display("%0t ns: line clock stopped after tx word %h", $realtime, tx_data);
+        return;
+      end
+    end
+    fail("no transmit word other than zero to stop the line clock on");
+  endtask
+
+  // Check that the line reset alone holds the transmit pins idle
+  // The clock runs again only after this, so a line reset that waited for a line clock edge
+  // would still show the last word.
+  task automatic check_line_reset_pins();
+    if (tx_data !== 16'h0000 || tx_frame !== 1'b0)
+      fail($sformatf("tx word %h frame %b with LINE_RESET set and the line clock stopped", tx_data, tx_frame));
+    line.rx_hold = 0;
+    for (int i = 0; i < 8; i++) begin
+      @(negedge tx_clk);
+      if (tx_data !== 16'h0000 || tx_frame !== 1'b0)
+        fail($sformatf("tx word %h frame %b at line clock edge %0d in the line reset", tx_data, tx_frame, i + 1));
+    end
+  endtask
+
   // Line reset in mid-traffic with the receive side carrying idle words
-  task automatic line_reset_at(int offset);
+  // With stop_clock, LINE_RESET is set and read back while the line clock is stopped.
+  task automatic line_reset_at(int offset, bit stop_clock = 0);
     realtime started;
     int frames;
     line.garbage_next = 1;
     while (!line.garbage) #(100.0);
     wait_fpos(offset);
     $display("%0t ns: line reset at egress position %0d", $realtime, offset);
+    if (stop_clock) stop_line_clock();
     spi_write(15'h0001, 32'hB);
     spi_check(15'h0002);
+    if (stop_clock) begin
+      spi_check(15'h0001);
+      check_line_reset_pins();
+    end
     spi_write(15'h0001, 32'h3);
     frames = line.frame_count;
     $display("%0t ns: line reset over, hunter state %0d", $realtime, model.hunter);
@@ -854,11 +888,13 @@ module shapinsay_tb;
     while (model.tx_data_frames < 44) random_read();
     line_reset_at(170);
     while (model.tx_data_frames < 52) random_read();
+    line_reset_at(120, 1);
+    while (model.tx_data_frames < 60) random_read();
     model.fast_line = 1;
     line.rx_period = core_period;
     #(2000.0);
     line_reset_at(90);
-    while (model.tx_data_frames < 60) random_read();
+    while (model.tx_data_frames < 68) random_read();
     line.rx_period = 10.0;
     #(2000.0);
     model.fast_line = 0;
@@ -1091,6 +1127,8 @@ module shapinsay_tb;
     spi_check(15'h2110);
   endtask
 
+  `include "context_forward_tb.sv"
+
   // Watchdog
   initial begin
     realtime limit;
@@ -1134,6 +1172,7 @@ module shapinsay_tb;
       "registers": run_registers();
       "spi": run_spi();
       "bist": run_bist();
+      "forward": run_forward();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
