@@ -126,6 +126,26 @@ foreach inst [$block getInsts] {
 puts "antenna repair took [expr {[clock seconds] - $start}] s, $diodes diodes"
 lappend summary "antenna diodes: $diodes"
 
+# Repair again on the routes that the diodes changed
+# Legalizing the diodes moved cells and their nets were routed again, which took the third and
+# fourth passes' setup from -0.14 to -0.88 ns here, so the repair runs once more and the
+# antennas of what it adds are repaired after it.
+estimate_parasitics -global_routing
+set summary [concat $summary [report_slacks "after antenna repair"]]
+set before [instance_count]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_2.rpt
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_antennas_2.rpt
+lappend summary "cells added by the second repair: [expr {[instance_count] - $before}]"
+
 # Fill the rows
 # Use plain fill cells only, because the decap cells break M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
