@@ -35,12 +35,18 @@ Every result is built from the committed files into ``build/shapinsay/``. A stag
      - ``5_1_grt.odb``: global route, repair, antenna diodes and fill cells
    * - ``make drt``
      - ``5_2_route.odb``: detailed route on 8 threads, with antenna rounds
+   * - ``make eco``
+     - ``5_3_eco.odb``: resizing on the extracted wires of the routed database
    * - ``make finish``
      - ``final/``: database, DEF, netlist, parasitics and the sealed, filled GDS
    * - ``make own-checks``
      - the project's own checks on the final views (below)
    * - ``make signoff``
      - everything above, the sign-off command into ``build/signoff/shapinsay`` and the own checks
+   * - ``make views``
+     - ``views/``: the hand-off views of the final layout, each read back by the tool that takes it
+   * - ``make formal``
+     - the line FIFO proof by k-induction
 
 The thread count is ``NUM_CORES`` (4 unless you set it), except in detailed routing, whose result depends on its thread count and which always runs on 8. The settings of every stage are in ``flow/config.mk``.
 
@@ -198,7 +204,7 @@ These figures are the floorplan's own, written to ``reports/floorplan_cells.txt`
 Power grid
 ----------
 
-A ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, surrounds the core 5 um outside it and joins the five VDD and five VSS pads. Metal1 rails run along the rows. TopMetal1 straps run north and TopMetal2 straps east, each 4 um wide, one VDD and one VSS strap every 100 um. The flat macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4) are crossed by 2 um Metal5 straps every 20 um, which the core's TopMetal1 straps join. Over the upright macros, whose Metal4 pins now run east, 4 um TopMetal1 straps every 40 um join the pins by stacked vias.
+A ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, surrounds the core 5 um outside it and joins the five VDD and five VSS pads. The ring's north and south sides lie on TopMetal2, as do the straps that the grid generator draws from every pad's supply rails, so on those sides it stops each strap short of the outer ring. The power grid stage then lengthens each VDD strap on TopMetal2 onto the VDD ring, bridges each VSS strap on TopMetal1 under the VDD ring with a TopVia2 onto the VSS ring, and gives every VDD pad a strap of its own. The pad ring check holds that each of the ten core supply pads is joined to its ring through the grid's own shapes. Metal1 rails run along the rows. TopMetal1 straps run north and TopMetal2 straps east, each 4 um wide, one VDD and one VSS strap every 100 um. The flat macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4) are crossed by 2 um Metal5 straps every 20 um, which the core's TopMetal1 straps join. Over the upright macros, whose Metal4 pins now run east, 4 um TopMetal1 straps every 40 um join the pins by stacked vias.
 
 Rule TM2.bR requires 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The ring keeps exactly 5 um, and the straps stay at 4 um wide.
 
@@ -239,7 +245,18 @@ Shift mode (``flow/shapinsay_shift.sdc``) times each scan pin against its chain'
 Clock tree, routing and finishing
 ---------------------------------
 
-Before legalization the placement moves every tie cell that holds a macro pin beside that pin, because global placement leaves ties hundreds of microns away and their nets then crowd the macros' pin faces. The clock tree stage builds the core clock's trunk from the pad to six taps, the trees below them and on the other clocks, splits any clock net with more than 8 loads into groups of 8, and delays each transmit output by one ``sg13g2_dlygate4sd3_1``. It then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes. Global routing repairs again with 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. Detailed routing runs up to four antenna rounds.
+Before legalization the placement moves every tie cell that holds a macro pin beside that pin, because global placement leaves ties hundreds of microns away and their nets then crowd the macros' pin faces.
+
+The clock tree stage builds the core clock's trunk from the pad to a hub and from the hub to eight taps, each branch with the same number of ``sg13g2_buf_16`` stages. The BIST clock gate sits beside the hub and drives one buffer beside it, and that buffer a trunk of its own to four taps among its registers and the macros' BIST clock pins, so that the gated branches count as many stages as the main ones. Once the trees are built, buffers go in at every tap of the side whose mean arrival at the slow corner is earlier, one a round, until the two means agree within half a stage (about 65 ps), because the gate's own delay and the smaller gated trees otherwise leave the BIST registers late. The macros' clock pins are hung on the nearest leaf with room, and every register or macro clock pin more than 120 um from its net's driver gets a buffer of its own among its neighbours, which keeps long leaf nets from breaking the clock slew limit. Any clock net with more than 8 loads is split into groups of 8, and each transmit output is delayed by one ``sg13g2_dlygate4sd3_1``. The stage then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes.
+
+Global routing repairs with 10% of each slew and capacitance limit in hand, 0.1 ns of setup margin and 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. Legalizing the antenna diodes moves cells and reroutes their nets, so the repair runs once more after the diodes, and the diodes of what it adds follow. Detailed routing runs up to four antenna rounds.
+
+The repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts in a session of its own and reads the parasitics as sign-off does. It resizes cells and swaps pins for setup, and adds hold buffers only where hold fails. It legalizes the changed cells with their neighbours within 15 um, reroutes their nets and the nets of the cells beside them in the row, repairs antennas, and keeps the routed database unchanged if the extracted setup or hold came out worse. Buffers added at this point took detours through the routed channels and made setup worse, so the stage adds none for setup.
+
+Timing correlation
+~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed wires once with the kit's rules and scales capacitance to 1.12 times at the slow corner and 0.88 times at the fast one. The routed repair, the finishing stage and the clock check read the extraction in exactly that way (``extract_corners`` in ``flow/load.tcl``). Placement and global routing take per-layer wire resistance and capacitance for each corner from ``flow/wire_rc.tcl``, which ``scripts/fit_wire_rc.tcl`` fits by least squares to the extracted nets of a routed layout. On the third pass's layout, global routing then read the worst path at -0.746 ns against sign-off's -0.797 ns, where the kit's wire models had read -0.160 ns. Placement stays optimistic on nets that detour round the macros (281 of the 3,977 signal nets over 100 um were routed at more than twice their Steiner length), so timing at placement is a guide only and the repair at global routing is the first one that aims at sign-off's figure. ``scripts/correlate_timing.sh`` prints the figures of each stage against the extraction.
 
 The finishing stage streams the GDS, adds the kit's seal ring and metal fill (without its Activ and GatPoly step), and then fills in tiles of its own (``flow/front_end_fill.py``): Activ squares with 3 um GatPoly bars clear of every cell, Metal1 rectangles of at most 4.8 um between the rails of the fill cells, and 1 um Metal2 squares wherever Metal2 leaves room over the logic. The kit's density rules are then run on the result.
 
@@ -259,13 +276,13 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
      - square core, starting utilization within 52% to 54% of the core area
    * - ``make check-pad-ring``
      - ``scripts/check_pad_ring.tcl``
-     - 61 pads, each on its planned side, a VDD and a VSS pad on every side, ``core_clk`` nearest the southwest corner
+     - 61 pads, each on its planned side, a VDD and a VSS pad on every side, ``core_clk`` nearest the southwest corner, each core supply pad joined to its core ring
    * - ``make check-tm2-br``
      - ``scripts/check_tm2_br.py``
      - TopMetal2 lines over 5 um wide keep 5 um from TopMetal2 beside them for over 50 um, in the final GDS
    * - ``make check-clock-tree``
      - ``scripts/check_clock_tree.sh``
-     - core clock insertion from the pad at most 3.5 ns and skew at most 0.7 ns, at the slow and the fast corner, one corner a session
+     - core clock insertion from the pad at most 3.5 ns and skew at most 0.7 ns over every register and macro clock pin, at the slow and the fast corner, one corner a session, on extraction scaled as sign-off scales it
    * - ``make check-signal-layers``
      - ``scripts/check_signal_layers.py``
      - every routed segment of a signal net in the final DEF lies on Metal1 to Metal5
@@ -277,6 +294,18 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
      - no chip output is unknown after ``rst_n`` in an Icarus run of the final netlist
    * - ``make ir-map``
      - ``scripts/ir_map.sh``
-     - static drop at 1.25 times the power-virus power at most 2% per rail, with the hot spots listed
+     - static drop at 1.25 times the power-virus power at most 2% per rail, with each hot spot, the current drawn near it and its grid path
+   * - ``make virus-report``
+     - ``scripts/virus_report.sh``
+     - the workload toggles every driven macro port group and every unit, annotates at least 95% of the pins and runs at most 50,000 core cycles, with power per unit at the typical corner
+   * - ``make bist-gatesim``
+     - ``scripts/bist_gatesim.sh``
+     - the memory BIST passes on the final netlist at zero delay and with SDF at slow and fast, and a stuck data bit planted in one macro fails it and names that macro
+   * - ``make formal``
+     - ``tests/formal/line_fifo.sby``
+     - the line FIFO's five safety properties with independent resets, by k-induction with invariants that are proven in the same run
+   * - ``make views``
+     - ``scripts/views_readback.sh``
+     - every hand-off view is read back and agrees with the others in pins, size and corners
 
 The SDC sets no ``set_max_transition -clock_path``, so clock slew is held by Liberty's limits in the sign-off command's electrical check and has no script of its own.
