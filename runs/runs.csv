@@ -23,3 +23,9 @@ third_full_pass,cts,0.256,0.000,0.038,not run,not run,1044754
 third_full_pass,grt,-0.160,-0.464,0.225,0,not run,1050607
 third_full_pass,drt (extracted in finish),-0.278,-1.893,0.092,0,0,1050906
 third_full_pass,signoff (FAIL on two stale pending rows),-0.797,not measured,met,0,0,1050906
+closure_correlation,third pass final netlist at global route (fitted wire models),-0.746,-17.806,not measured,not run,not run,1050906
+closure_eco_buffering,third pass routed repair with buffering (extracted),-1.370,not measured,not measured,0,0,not measured
+closure_eco_neighbours,third pass routed repair with free neighbours (extracted; database kept unchanged),-1.154,-20.975,0.232,0,0,not measured
+fourth_pass,grt (after antenna repair),-0.878,-1.366,0.287,0,not run,not measured
+fourth_pass,drt (extracted),-1.015,-5.006,0.228,0,0,not measured
+fourth_pass,routed repair by resizing (extracted),-0.072,-0.072,0.228,0,0,not measured
