@@ -204,7 +204,7 @@ These figures are the floorplan's own, written to ``reports/floorplan_cells.txt`
 Power grid
 ----------
 
-A ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, surrounds the core 5 um outside it and joins the five VDD and five VSS pads. The ring's north and south sides lie on TopMetal2, as do the straps that the grid generator draws from every pad's supply rails, so on those sides it stops each strap short of the outer ring. The power grid stage then lengthens each VDD strap on TopMetal2 onto the VDD ring, bridges each VSS strap on TopMetal1 under the VDD ring with a TopVia2 onto the VSS ring, and gives every VDD pad a strap of its own. The pad ring check holds that each of the ten core supply pads is joined to its ring through the grid's own shapes. Metal1 rails run along the rows. TopMetal1 straps run north and TopMetal2 straps east, each 4 um wide, one VDD and one VSS strap every 100 um. The flat macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4) are crossed by 2 um Metal5 straps every 20 um, which the core's TopMetal1 straps join. Over the upright macros, whose Metal4 pins now run east, 4 um TopMetal1 straps every 40 um join the pins by stacked vias.
+A ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, surrounds the core 5 um outside it and joins the five VDD and five VSS pads. The ring's north and south sides lie on TopMetal2, as do the straps that the grid generator draws from every pad's supply rails, so on those sides it stops each strap short of the outer ring. The power grid stage then lengthens each VDD strap on TopMetal2 onto the VDD ring, bridges each VSS strap on TopMetal1 under the VDD ring with a TopVia2 onto the VSS ring, and gives every VDD pad a strap of its own. The pad ring check holds that each of the ten core supply pads is joined to its ring through the grid's own shapes. Rows in the channels between macros end at a halo, where the next TopMetal1 strap of the regular pitch often falls inside the halo, so such a row would be fed from one end only. Wherever a rail ends with no tap of its net within 25 um, a short 4 um TopMetal1 strap of that net is placed 10 to 16 um inside the end, across every rail of the run, with the core straps' via stacks down to Metal1 and a TopVia2 where a TopMetal2 strap of the net crosses it. Metal1 rails run along the rows. TopMetal1 straps run north and TopMetal2 straps east, each 4 um wide, one VDD and one VSS strap every 100 um. The flat macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4) are crossed by 2 um Metal5 straps every 20 um, which the core's TopMetal1 straps join. Over the upright macros, whose Metal4 pins now run east, 4 um TopMetal1 straps every 40 um join the pins by stacked vias.
 
 Rule TM2.bR requires 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The ring keeps exactly 5 um, and the straps stay at 4 um wide.
 

@@ -1,13 +1,14 @@
 # Shapinsay-FGX power grid
 
-# Collect the supply shapes and pad pins on the top metals, except those inside the core
-proc top_metal_shapes {block} {
+# Collect the supply shapes and pad pins on the top metals
+# Shapes inside the core are left out unless asked for.
+proc top_metal_shapes {block {inside 0}} {
   set core [$block getCoreArea]
   set shapes {}
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox xMin] > [$core xMin] && [$sbox yMin] > [$core yMin] &&
+        if {!$inside && [$sbox xMin] > [$core xMin] && [$sbox yMin] > [$core yMin] &&
             [$sbox xMax] < [$core xMax] && [$sbox yMax] < [$core yMax]} continue
         if {![$sbox isVia]} {
           set layer [[$sbox getTechLayer] getName]
@@ -313,6 +314,242 @@ proc join_pad_straps {} {
   puts "pad straps: $added VDD straps added for VDD pads"
 }
 
+# Tap the far ends of the channel rows
+# cut_rows ends the rows at the macro halos, where the core straps are cut or miss the rails, so a
+# channel row can be fed from one end only. Each rail end in the core whose nearest tap of its net
+# is more than 25 um away gets a TopMetal1 strap with its near edge 10 to 16 um inside the end. That
+# band just holds a VDD and a VSS strap side by side, and the wider reach lets a core strap just
+# beyond the band count as a tap instead of blocking the new strap. The strap spans the run of
+# rails that end there, with the via stack of a core strap on each of them and a TopVia2 on each
+# TopMetal2 strap of the net that it crosses. A run that no TopMetal2 strap crosses is left alone,
+# because the strap would only join rails that are fed from the same side.
+proc tap_rail_ends {strap_width} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set um [$block getDbUnitsPerMicron]
+  set tm1 [$tech findLayer TopMetal1]
+  set tm1_space [$tm1 getSpacing]
+  set core [$block getCoreArea]
+  set width [expr {round($strap_width * $um)}]
+  set inset [expr {10 * $um}]
+  set slack [expr {6 * $um}]
+  set reach [expr {25 * $um}]
+  set pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+  # Collect the rails, taps and TopMetal2 straps of each net, and the lower metals of both
+  set lower {}
+  foreach net {VDD VSS} {
+    set swire($net) [lindex [[$block findNet $net] getSWires] 0]
+    set rails($net) {}
+    set across($net) {}
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach sbox [$wire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} { set via [$sbox getTechVia] }
+          lassign [$sbox getViaXY] x y
+          if {[[$via getBottomLayer] getName] eq "Metal1"} { lappend tap_x($net,$y) $x }
+          lappend stack_at($net,$x,$y) $via
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING" && [$layer getName] ni {Metal1 TopMetal1 TopMetal2}} {
+              lappend lower [list $net $layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+          }
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        if {$layer eq "Metal1" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+          lappend rails($net) $box
+        } elseif {$layer eq "TopMetal2" && [$sbox getDX] > [$sbox getDY]} {
+          lappend across($net) $box
+        } elseif {$layer ni {Metal1 TopMetal1 TopMetal2}} {
+          lappend lower [list $net [$sbox getTechLayer] {*}$box]
+          if {[$sbox getWireShapeType] eq "DRCFILL"} {
+            set fill_at($net,[expr {([$sbox xMin] + [$sbox xMax]) / 2}],[expr {([$sbox yMin] + [$sbox yMax]) / 2}]) \
+              [list [$sbox getTechLayer] {*}$box]
+          }
+        }
+      }
+    }
+  }
+
+  # Take the via stack of a core strap on a rail as the pattern
+  # The stack is every via at one point from Metal1 up to a TopMetal1 box as wide as the strap, with
+  # the Metal5 fill that pdngen adds under its TopVia1.
+  set pattern ""
+  foreach key [array names stack_at VDD,*] {
+    lassign [split $key ,] - x y
+    set bottom 0
+    set top ""
+    foreach via $stack_at($key) {
+      if {[[$via getBottomLayer] getName] eq "Metal1"} { set bottom 1 }
+      if {[[$via getTopLayer] getName] ne "TopMetal1"} continue
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box getDX] == $width} {
+          set top [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    if {$bottom && $top ne ""} {
+      set pattern $stack_at($key)
+      lassign $top pad_low pad_high
+      set fill {}
+      if {[info exists fill_at(VDD,$x,$y)]} {
+        lassign $fill_at(VDD,$x,$y) layer x0 y0 x1 y1
+        set fill [list $layer [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]]
+      }
+      break
+    }
+  }
+  if {$pattern eq ""} {
+    utl::error FLW 22 "pdn: no via stack joins a [expr {$width / double($um)}] um TopMetal1 strap to a rail"
+  }
+  puts "rail taps: via stack [join [lmap via $pattern {$via getName}] { }]"
+
+  # Find the rail ends without a tap of their net close by, in runs of rails that end alike
+  set shapes [top_metal_shapes $block 1]
+  set added 0
+  set joins 0
+  set skipped 0
+  foreach side {west east} {
+    foreach net {VDD VSS} {
+      array unset ends
+      foreach rail $rails($net) {
+        lassign $rail x0 y0 x1 y1
+        set end [expr {$side eq "west" ? $x0 : $x1}]
+        if {$end <= [$core xMin] || $end >= [$core xMax]} continue
+        set key $net,[expr {($y0 + $y1) / 2}]
+        set near {}
+        if {[info exists tap_x($key)]} { set near $tap_x($key) }
+        set tapped 0
+        foreach x $near {
+          if {$x >= $x0 && $x <= $x1 && abs($x - $end) <= $reach} { set tapped 1 }
+        }
+        if {!$tapped} { lappend ends($end) $rail }
+      }
+      set runs {}
+      foreach end [lsort -integer [array names ends]] {
+        set run {}
+        foreach rail [lsort -integer -index 1 $ends($end)] {
+          if {[llength $run] && [lindex $rail 1] - [lindex $run end 1] > $pitch} {
+            lappend runs [list $end $run]
+            set run {}
+          }
+          lappend run $rail
+        }
+        lappend runs [list $end $run]
+      }
+
+      foreach entry $runs {
+        lassign $entry end run
+        set y_low [expr {min([lindex $run 0 1], ([lindex $run 0 1] + [lindex $run 0 3]) / 2 + $pad_low)}]
+        set y_high [expr {max([lindex $run end 3], ([lindex $run end 1] + [lindex $run end 3]) / 2 + $pad_high)}]
+        set label [format "%s %s end x %.2f, y %.2f-%.2f" $net $side [expr {$end / double($um)}] \
+          [expr {$y_low / double($um)}] [expr {$y_high / double($um)}]]
+
+        # Keep the strap on every rail of the run, on the 5 nm grid
+        if {$side eq "west"} {
+          set far [tcl::mathfunc::min {*}[lmap rail $run {lindex $rail 2}]]
+          set lo [expr {$end + $inset}]
+          set hi [expr {min($end + $inset + $slack, $far - $width)}]
+          set preferred $lo
+        } else {
+          set far [tcl::mathfunc::max {*}[lmap rail $run {lindex $rail 0}]]
+          set hi [expr {$end - $inset - $width}]
+          set lo [expr {max($end - $inset - $slack - $width, $far)}]
+          set preferred $hi
+        }
+        set lo [expr {($lo + 4) / 5 * 5}]
+        set hi [expr {$hi / 5 * 5}]
+        set preferred [expr {min(max($preferred, $lo), $hi)}]
+        if {$lo > $hi} {
+          puts "rail tap skipped: $label, [llength $run] rails too short for a strap"
+          incr skipped
+          continue
+        }
+
+        # Place the strap clear of every other TopMetal1 shape
+        set boxes [obstacles $shapes TopMetal1 "" {} [list [expr {$lo - $tm1_space - $width}] [expr {$y_low - $tm1_space}] \
+          [expr {$hi + $width + $tm1_space}] [expr {$y_high + $tm1_space}]]]
+        set x [clear_spot $boxes $width $y_low $y_high $lo $hi $preferred $tm1_space]
+        if {$x eq ""} {
+          puts "rail tap skipped: $label, no clear place for a strap"
+          incr skipped
+          continue
+        }
+        set middle [expr {$x + $width / 2}]
+        set crossing {}
+        foreach box $across($net) {
+          lassign $box x0 y0 x1 y1
+          if {$x0 <= $x && $x1 >= $x + $width && $y0 >= $y_low && $y1 <= $y_high} { lappend crossing $box }
+        }
+        if {[llength $crossing] == 0} {
+          puts "rail tap skipped: $label, no TopMetal2 strap of $net crosses it"
+          incr skipped
+          continue
+        }
+
+        # Leave out a stack that would come near a shape of the lower metals
+        set window [list [expr {$x - $um}] $y_low [expr {$x + $width + $um}] $y_high]
+        set nearby [lmap shape $lower {
+          lassign $shape - - x0 y0 x1 y1
+          if {$x1 < [lindex $window 0] || $x0 > [lindex $window 2] || $y1 < [lindex $window 1] || $y0 > [lindex $window 3]} continue
+          set shape
+        }]
+        set stacks {}
+        foreach rail $run {
+          set y [expr {([lindex $rail 1] + [lindex $rail 3]) / 2}]
+          set clear 1
+          foreach via $pattern {
+            foreach box [$via getBoxes] {
+              set layer [$box getTechLayer]
+              if {[$layer getType] ne "ROUTING" || [$layer getName] in {Metal1 TopMetal1 TopMetal2}} continue
+              set bx0 [expr {[$box xMin] + $middle}]
+              set by0 [expr {[$box yMin] + $y}]
+              set bx1 [expr {[$box xMax] + $middle}]
+              set by1 [expr {[$box yMax] + $y}]
+              foreach shape $nearby {
+                lassign $shape owner other x0 y0 x1 y1
+                if {$other ne $layer} continue
+                set gap [expr {max($x0 - $bx1, $bx0 - $x1, $y0 - $by1, $by0 - $y1)}]
+                if {$gap < [$layer getSpacing] && ($owner ne $net || $gap > 0)} { set clear 0 }
+              }
+            }
+          }
+          if {$clear} { lappend stacks $y }
+        }
+
+        # Add the strap, its stacks and its TopVia2s
+        odb::dbSBox_create $swire($net) $tm1 $x $y_low [expr {$x + $width}] $y_high STRIPE
+        foreach y $stacks {
+          foreach via $pattern {
+            odb::dbSBox_create $swire($net) $via $middle $y STRIPE
+          }
+          if {$fill ne ""} {
+            lassign $fill layer x0 y0 x1 y1
+            odb::dbSBox_create $swire($net) $layer [expr {$middle + $x0}] [expr {$y + $y0}] \
+              [expr {$middle + $x1}] [expr {$y + $y1}] DRCFILL
+          }
+          lappend tap_x($net,$y) $middle
+        }
+        foreach box $crossing {
+          lassign $box x0 y0 x1 y1
+          odb::dbSBox_create $swire($net) [top_via $block [expr {$y1 - $y0}] $width] $middle [expr {($y0 + $y1) / 2}] STRIPE
+        }
+        lappend shapes [list $net TopMetal1 $x $y_low [expr {$x + $width}] $y_high STRIPE ""]
+        puts [format "rail tap: %s, strap at x %.2f, %d of %d rails joined, %d TopMetal2 joins" $label \
+          [expr {$x / double($um)}] [llength $stacks] [llength $run] [llength $crossing]]
+        incr added
+        incr joins [llength $crossing]
+      }
+    }
+  }
+  puts "rail taps: $added straps added with $joins TopMetal2 joins, $skipped runs skipped"
+}
+
 # Stop here when a caller sources the file for its procs alone
 # The pad ring test joins the straps of a placed copy this way.
 if {[info exists ::pdn_procs_only]} return
@@ -387,6 +624,7 @@ add_pdn_connect -grid upright_macros -layers {TopMetal1 TopMetal2}
 
 pdngen
 join_pad_straps
+tap_rail_ends $strap_width
 
 # Check that every supply pin is on a supply net
 # The grid's own connectivity is checked after placement, once the cells stand on the rows.
