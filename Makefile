@@ -26,7 +26,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -213,3 +213,8 @@ virus-report: $(RESULTS_DIR)/final/6_final.odb
 # Memory BIST on the routed netlist, without delays and with SDF at slow and fast
 bist-gatesim: $(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb
 	mkdir -p $(LOGS) && BIST_THREADS=2 scripts/bist_gatesim.sh $(RESULTS_DIR)/final/6_final.v 2>&1 | tee $(LOGS)/bist_gatesim.log
+
+# Picture of the routed, sealed layout
+final-image: $(RESULTS_DIR)/final/6_final.gds
+	klayout -b -r scripts/gds_image.py -rd gds=$(RESULTS_DIR)/final/6_final.gds -rd image=$(RESULTS_DIR)/final/6_final.png \
+	  2>&1 | tee $(LOGS)/final_image.log
