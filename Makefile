@@ -70,7 +70,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha $(RESULTS_DIR)/2_pdn.odb
 
 # Clock tree, routing and finishing
 $(eval $(call stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,grt,$(RESULTS_DIR)/4_cts.odb flow/grt.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,grt,$(RESULTS_DIR)/4_cts.odb flow/grt.tcl flow/grt_repair.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,drt,$(RESULTS_DIR)/5_1_grt.odb flow/drt.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,finish,$(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
@@ -90,6 +90,7 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/modes.sha $(RESULTS_DIR)/4_cts_func.odb
 grt: $(RESULTS_DIR)/5_1_grt.odb
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS_DIR)/4_cts.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+	$(OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt_repair.log
 
 drt: $(RESULTS_DIR)/5_2_route.odb
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/drt.sha $(RESULTS_DIR)/5_1_grt.odb

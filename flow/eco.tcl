@@ -9,6 +9,7 @@ load_stage $results/5_2_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
+set_routing_resources
 
 # Time the routed wires as sign-off does
 foreach scene {slow fast} {
@@ -150,7 +151,6 @@ lappend summary "cells added or moved by the repair: $changed, nets rerouted: $r
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Route the changed nets on the router's pinned 8 threads
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_thread_count 8
 proc route {label} {
   global reports results

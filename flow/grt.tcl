@@ -46,19 +46,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "removed $trimmed second shapes of chip pins"
 
-# Routing layers
-# Signals stay on Metal2 to Metal5, and the clock tree on Metal4 and Metal5 (vertical and
-# horizontal runs). TopMetal1 and TopMetal2 belong to the grid.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-
-# Keep part of Metal2 and Metal3 for pin access
-# The kit's usual 0.65 and 0.5 left overflow in the gcells over the upright macros, where the
-# grid's via stacks leave Metal5 little room and nets detour through the narrow channels at
-# the macros' ends, so those channels get the horizontal layers whole.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.0
+set_routing_resources
 
 proc route_or_stop {label args} {
   global results reports
@@ -126,41 +114,13 @@ foreach inst [$block getInsts] {
 puts "antenna repair took [expr {[clock seconds] - $start}] s, $diodes diodes"
 lappend summary "antenna diodes: $diodes"
 
-# Repair again on the routes that the diodes changed
-# Legalizing the diodes moved cells and their nets were routed again, which took the third and
-# fourth passes' setup from -0.14 to -0.88 ns here, so the repair runs once more and the
-# antennas of what it adds are repaired after it.
+# Save the routed database for the second repair
+# Legalizing the diodes moves cells and reroutes their nets, so the repair runs once more, in a
+# session of its own (flow/grt_repair.tcl): within this one, a repair after incremental routing
+# stops with EST-0104.
 estimate_parasitics -global_routing
 set summary [concat $summary [report_slacks "after antenna repair"]]
-set before [instance_count]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_2.rpt
-estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_antennas_2.rpt
-lappend summary "cells added by the second repair: [expr {[instance_count] - $before}]"
-
-# Fill the rows
-# Use plain fill cells only, because the decap cells break M1.b.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose -report_file_name $reports/5_1_grt_check.rpt
-
-# Report congestion and timing
-estimate_parasitics -global_routing
-set summary [concat $summary [report_slacks "final"]]
-set timing [open $reports/5_1_grt_timing.rpt w]
+set timing [open $reports/5_1_grt_first.rpt w]
 foreach line $summary { puts $timing $line }
 close $timing
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 >> $reports/5_1_grt_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $reports/5_1_grt_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_grt_timing.rpt
-report_design_area
-
-save_stage $results/5_1_grt.odb
+save_stage $results/5_1_grt_first.odb

@@ -78,3 +78,17 @@ proc extract_corners {base {scenes {slow fast}}} {
     }
   }
 }
+
+# Set the routing layers and the global router's capacity
+# Signals stay on Metal2 to Metal5, and the clock tree on Metal4 and Metal5 (vertical and
+# horizontal runs). TopMetal1 and TopMetal2 belong to the grid. The kit's usual adjustments of
+# 0.65 and 0.5 left overflow in the gcells over the upright macros, where the grid's via stacks
+# leave Metal5 little room and nets detour through the narrow channels at the macros' ends, so
+# only part of Metal2 and Metal3 is kept for pin access.
+proc set_routing_resources {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.1
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.0
+}
