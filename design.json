@@ -35,7 +35,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=saturate", "+test=hunt", "+test=vote", "+test=remap", "+test=contexts", "+test=alarms", "+test=resets", "+test=registers", "+test=spi", "+test=bist"]
+    "plusargs": ["+test=workload", "+test=saturate", "+test=hunt", "+test=vote", "+test=remap", "+test=contexts", "+test=alarms", "+test=resets", "+test=registers", "+test=spi", "+test=bist", "+test=forward"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/shapinsay_model.sv",

@@ -25,7 +25,7 @@ The plan was reviewed against the requirements before design work started, and a
    * - R3
      - An SPI context write meets a write-back on port B, or a write-back in flight overwrites it.
      - medium
-     - Context writes are taken only while the direction is disabled and drained. Host reads use port B in cycles without a write-back and can be up to three updates old.
+     - Context writes are taken only while the direction is disabled and drained. Host reads use port B in cycles without a write-back and can be up to four updates old.
      - run ``contexts``; assertion that SPI and the pipeline never drive port B in one cycle
    * - R4
      - A throughput figure taken at the pins reads 1000 words per 1000 cycles even while the core stalls and the receive FIFO overflows.
@@ -35,7 +35,7 @@ The plan was reviewed against the requirements before design work started, and a
    * - R5
      - Forwarding from the write-back register alone misses a hit three cycles later, whose macro read falls on the edge of the write.
      - high
-     - A history of the last writes covers distances 1 to 3.
+     - A history of the last writes covers the distances that the macro read misses, 1 to 4 since the context stage that follows the freeze.
      - run ``vote`` (distances 1 to 5, at 100 MHz and at the core period)
    * - R6
      - Contexts are never cleared, so a start from random memory flags parity on most sub-slots, and clearing them while the line runs overflows the receive FIFO.

@@ -198,7 +198,7 @@ With ``VOTE_DEPTH`` at 7 the context has a third half, ``RX_CTX2[s]`` at ``0x220
 
 The BIST bits are ordered ``u_rx_cal``, ``u_tx_cal``, ``u_rx_ctx0``, ``u_rx_ctx1``, ``u_tx_ctx0``, ``u_tx_ctx1``, ``u_abuf0``, ``u_abuf1`` from bit 0.
 
-The context layout is given in the specification. A context read returns the stored value of that half, which can be up to three updates old while the direction is enabled. Each half is read separately, so the two halves of one read pair can come from different updates. A context write is performed only while that direction's enable bit in ``CONTROL`` is 0. A context write to an enabled direction is dropped and sets ``EVENTS`` bit 2, whatever else holds the context at that time. The host can write a context with wrong parity, which the next update of that sub-slot reports as a parity error.
+The context layout is given in the specification. A context read returns the stored value of that half, which can be up to four updates old while the direction is enabled. Each half is read separately, so the two halves of one read pair can come from different updates. A context write is performed only while that direction's enable bit in ``CONTROL`` is 0. A context write to an enabled direction is dropped and sets ``EVENTS`` bit 2, whatever else holds the context at that time. The host can write a context with wrong parity, which the next update of that sub-slot reports as a parity error.
 
 The calendars have no reset value and keep their contents through every reset: the host writes all 256 entries of each calendar after power-up and after BIST. ``TX_PROV`` keeps its contents through a datapath reset and a line reset. Contexts are cleared to zero after ``rst_n`` and after a datapath reset.
 

@@ -205,9 +205,9 @@ An egress overhead value therefore changes only after D agreeing multiframes, an
 Context pipeline
 ----------------
 
-Both directions use one voter structure. Stage S0 holds a position and S1 drives the calendar address from a register. The calendar access takes the next cycle, because the calendar's clock-to-output (5.1 ns at the slow corner) leaves no room for logic after it. S2 registers the calendar data and issues the context read on port A (and, on transmit, the buffer read), S3 is the macro access, S4 registers the context and computes the update, and S5 holds the write-back register, which drives port B and is written at the end of S5. Read issue to write-back spans the four stages S2 to S5, within the limit of five cycles.
+Both directions use one voter structure. Stage S0 holds a position and S1 drives the calendar address from a register. The calendar access takes the next cycle, because the calendar's clock-to-output (5.1 ns at the slow corner) leaves no room for logic after it. S2 registers the calendar data and issues the context read on port A (and, on transmit, the buffer read), S3 is the macro access, S4 registers the context, checks the parity of each half and selects the context that the hit starts from, S5 registers that context and computes the update, and S6 holds the write-back register, which drives port B and is written at the end of S6. Read issue to write-back spans the five stages S2 to S6, which is the limit of five cycles. The update in S5, from its registers through the forward multiplexer, the history compare, the vote and the counters to the write-back register, takes one cycle, so that a hit can start from the result of the hit one cycle ahead of it.
 
-A sub-slot can be hit in consecutive cycles, and the macro read does not yet return writes at distances 1 to 3 cycles (at distance 3 the read and the write fall on the same edge). S4 therefore takes the youngest of the write-back register and a two-entry history of the last writes, where one holds the same sub-slot, in place of the macro data. The hit vectors are compared in S3, so S4 holds only the multiplexer select.
+A sub-slot can be hit in consecutive cycles, and the macro read does not yet return writes at distances 1 to 4 cycles (at distance 4 the read and the write fall on the same edge). S4 compares the sub-slot of its hit with those of the hits in S5, in the write-back register and in a two-entry history of the last writes. For a hit at distance 2 to 4, S4 takes the youngest of the write-back register and the history entries that holds the same sub-slot in place of the macro data. For a hit at distance 1, S5 takes the write-back register itself, so the forward multiplexer in the loop has two inputs and a registered select. A parity error is taken only when the macro data is used, and it reaches S5 as one registered bit.
 
 The pipeline never stalls. Calendar accesses from SPI use cycles in which no position drives the calendar. Context reads and writes from SPI use port B in cycles without a write-back, so a host read never meets a write of the same address, and port A stays a plain register-to-macro path.
 
@@ -272,9 +272,9 @@ The core is square at 53% starting utilization (the synthesized cells with flip-
    * - 2P macro read
      - 5.4 ns clock-to-output, 0.27 ns derate, 0.2 ns uncertainty and 0.35 ns setup leave 0.9 ns of the 7.142 ns period for the wire to the read register and the clock skew, so every read register is placed at its macro's pins
    * - context loop
-     - about ten gates from the registered context to the write-back register, against 6.6 ns after uncertainty and derate
+     - about ten gates from the S5 registers to the write-back register, against 6.6 ns after uncertainty and derate, with the parity check and the sub-slot compare one stage earlier in S4
    * - transmit source word
-     - the buffer word is selected and checked for the overhead marker in the cycle before the update, one cycle ahead of the context read
+     - the buffer word is selected and checked for the overhead marker in S3, because the buffer read runs one cycle ahead of the context read, and is registered twice on its way to the update
    * - core clock insertion
      - 0.4 ns pad, 1.2 ns trunk, 1.1 ns gate and four buffer levels, 2.84 ns with the late derate against 3.5 ns; 0.7 ns of skew
    * - macro hold

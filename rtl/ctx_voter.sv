@@ -20,7 +20,7 @@ module ctx_voter #(
   output logic [7:0]             s3_addr,
   input  logic                   s3_enable,
 
-  // S4 word of the hit and updated fields
+  // S4 word of the hit, S5 updated fields
   input  logic [7:0]             s4_value,
   input  logic                   s4_overhead,
   output logic                   hit,
@@ -93,53 +93,33 @@ module ctx_voter #(
   logic                 h1_hit;
   logic [7:0]           h1_addr;
   logic [DATA_W-1:0]    h1_data;
+  logic                 h2_hit;
+  logic [7:0]           h2_addr;
   logic [DATA_W-1:0]    h2_data;
 
-  // S4 stage
-  logic               s4_hit;
-  logic [7:0]         s4_addr;
-  logic [2:0]         s4_mfi;
-  logic               s4_sel_wb;
-  logic               s4_sel_h1;
-  logic               s4_sel_h2;
-  logic               s4_sel_mac;
+  // S4 stage, macro data registered at the pins
+  logic                 s4_hit;
+  logic [7:0]           s4_addr;
+  logic [2:0]           s4_mfi;
   logic [HALVES*32-1:0] s4_mac;
-
-  // Compare one stage ahead, youngest write first
-  logic match_s4;
-  logic match_wb;
-  logic match_h1;
-
-  assign match_s4 = s4_hit & (s4_addr == s3_addr);
-  assign match_wb = wb_hit & (b_addr == s3_addr);
-  assign match_h1 = h1_hit & (h1_addr == s3_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s4_hit     <= 1'b0;
-      s4_addr    <= 8'd0;
-      s4_mfi     <= 3'd0;
-      s4_sel_wb  <= 1'b0;
-      s4_sel_h1  <= 1'b0;
-      s4_sel_h2  <= 1'b0;
-      s4_sel_mac <= 1'b0;
-      s4_mac     <= '0;
+      s4_hit  <= 1'b0;
+      s4_addr <= 8'd0;
+      s4_mfi  <= 3'd0;
+      s4_mac  <= '0;
     end else begin
-      s4_hit     <= s3_hit;
-      s4_addr    <= s3_addr;
-      s4_mfi     <= s3_mfi;
-      s4_sel_wb  <= match_s4;
-      s4_sel_h1  <= ~match_s4 & match_wb;
-      s4_sel_h2  <= ~match_s4 & ~match_wb & match_h1;
-      s4_sel_mac <= ~match_s4 & ~match_wb & ~match_h1;
-      s4_mac     <= a_dout;
+      s4_hit  <= s3_hit;
+      s4_addr <= s3_addr;
+      s4_mfi  <= s3_mfi;
+      s4_mac  <= a_dout;
     end
   end
 
   // Unpack macro data and check parity of every half
   logic [DATA_W-1:0] mac_data;
   logic [HALVES-1:0] half_err;
-  logic              use_zero;
 
   for (genvar i = 0; i < DATA_W; i++) begin : g_unpack
     assign mac_data[i] = s4_mac[32*(i/31) + i%31];
@@ -149,16 +129,69 @@ module ctx_voter #(
     assign half_err[h] = ^s4_mac[32*h +: 32];
   end
 
-  // Forward mux
+  // Compare with the writes ahead, youngest first
+  logic               s5_hit;
+  logic [7:0]         s5_addr;
+  logic               match_s5;
+  logic               match_wb;
+  logic               match_h1;
+  logic               match_h2;
+  logic               match_any;
+  logic [DATA_W-1:0]  older_data;
+
+  assign match_s5  = s5_hit & (s5_addr == s4_addr);
+  assign match_wb  = wb_hit & (b_addr == s4_addr);
+  assign match_h1  = h1_hit & (h1_addr == s4_addr);
+  assign match_h2  = h2_hit & (h2_addr == s4_addr);
+  assign match_any = match_s5 | match_wb | match_h1 | match_h2;
+
+  // Take writes at distances 2 to 4 here, so that the loop forwards only distance 1
+  always_comb begin
+    if (match_wb) begin
+      older_data = wb_data;
+    end else if (match_h1) begin
+      older_data = h1_data;
+    end else if (match_h2) begin
+      older_data = h2_data;
+    end else begin
+      older_data = mac_data;
+    end
+  end
+
+  // S5 stage
+  logic               s5_sel_wb;
+  logic               s5_use_zero;
+  logic [2:0]         s5_mfi;
+  logic [7:0]         s5_value;
+  logic               s5_overhead;
+  logic [DATA_W-1:0]  s5_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_hit      <= 1'b0;
+      s5_addr     <= 8'd0;
+      s5_mfi      <= 3'd0;
+      s5_value    <= 8'd0;
+      s5_overhead <= 1'b0;
+      s5_sel_wb   <= 1'b0;
+      s5_use_zero <= 1'b0;
+      s5_data     <= '0;
+    end else begin
+      s5_hit      <= s4_hit;
+      s5_addr     <= s4_addr;
+      s5_mfi      <= s4_mfi;
+      s5_value    <= s4_value;
+      s5_overhead <= s4_overhead;
+      s5_sel_wb   <= match_s5;
+      s5_use_zero <= ~match_any & (|half_err);
+      s5_data     <= older_data;
+    end
+  end
+
+  // Forward the write-back register to a hit one cycle behind
   logic [DATA_W-1:0] base;
 
-  assign base = ({DATA_W{s4_sel_wb}}  & wb_data)
-              | ({DATA_W{s4_sel_h1}}  & h1_data)
-              | ({DATA_W{s4_sel_h2}}  & h2_data)
-              | ({DATA_W{s4_sel_mac}} & mac_data);
-
-  // Parity error takes the cleared-context result at the end of the cone
-  assign use_zero = s4_sel_mac & (|half_err);
+  assign base = s5_sel_wb ? wb_data : s5_data;
 
   // Fields of the base context
   logic [1:0]        old_state;
@@ -195,18 +228,18 @@ module ctx_voter #(
   assign st_hunt     = (old_state[1] == old_state[0]);
   assign st_pre      = ~old_state[1] & old_state[0];
   assign st_aligned  = old_state[1] & ~old_state[0];
-  assign first       = ~old_last[3] | (old_last[2:0] != s4_mfi);
-  assign phase_match = (old_phase == s4_mfi);
-  assign to_pre      = first & st_hunt & s4_overhead;
-  assign to_aligned  = first & st_pre & phase_match & s4_overhead;
-  assign drop_pre    = first & st_pre & phase_match & ~s4_overhead;
-  assign miss        = first & st_aligned & phase_match & ~s4_overhead;
+  assign first       = ~old_last[3] | (old_last[2:0] != s5_mfi);
+  assign phase_match = (old_phase == s5_mfi);
+  assign to_pre      = first & st_hunt & s5_overhead;
+  assign to_aligned  = first & st_pre & phase_match & s5_overhead;
+  assign drop_pre    = first & st_pre & phase_match & ~s5_overhead;
+  assign miss        = first & st_aligned & phase_match & ~s5_overhead;
 
   // A stored loss of 3 is only reachable by a host write and is taken as 2
   assign lose        = miss & old_loss[1];
-  assign clear_loss  = first & st_aligned & phase_match & (s4_overhead | old_loss[1]);
+  assign clear_loss  = first & st_aligned & phase_match & (s5_overhead | old_loss[1]);
   assign count_loss  = miss & ~old_loss[1];
-  assign vote        = first & s4_overhead & (st_hunt | phase_match);
+  assign vote        = first & s5_overhead & (st_hunt | phase_match);
 
   // Compare the value with every history entry in parallel
   logic [VOTE_DEPTH-2:0] entry_match;
@@ -217,12 +250,12 @@ module ctx_voter #(
   logic [2:0]            mismatch_inc;
 
   for (genvar i = 0; i < VOTE_DEPTH - 1; i++) begin : g_entry
-    assign entry_match[i] = (old_history[8*i +: 8] == s4_value);
+    assign entry_match[i] = (old_history[8*i +: 8] == s5_value);
   end
 
   assign all_match      = &entry_match;
   assign take           = vote & all_match;
-  assign same_accepted  = (old_accepted == s4_value);
+  assign same_accepted  = (old_accepted == s5_value);
   assign mismatch_clear = all_match | same_accepted;
   assign mismatch_inc   = (&old_mismatch) ? old_mismatch : old_mismatch + 3'd1;
 
@@ -247,12 +280,12 @@ module ctx_voter #(
     end
   end
 
-  assign upd_phase     = to_pre ? s4_mfi : old_phase;
-  assign upd_last      = {1'b1, s4_mfi};
-  assign upd_accepted  = take ? s4_value : old_accepted;
+  assign upd_phase     = to_pre ? s5_mfi : old_phase;
+  assign upd_last      = {1'b1, s5_mfi};
+  assign upd_accepted  = take ? s5_value : old_accepted;
   assign upd_loss      = clear_loss ? 2'd0 : (count_loss ? old_loss + 2'd1 : old_loss);
   assign upd_mismatch  = vote ? (mismatch_clear ? 3'd0 : mismatch_inc) : old_mismatch;
-  assign shift_history = {old_history[HIST_W-9:0], s4_value};
+  assign shift_history = {old_history[HIST_W-9:0], s5_value};
   assign upd_history   = vote ? shift_history : old_history;
 
   // Parity of the new context, built per field so it settles with the fields
@@ -271,9 +304,9 @@ module ctx_voter #(
   assign shift_pad = (PAD_W-22)'(shift_history);
 
   assign parity_state    = (to_pre | to_aligned) | (~(drop_pre | lose) & (^old_state));
-  assign parity_phase    = to_pre ? (^s4_mfi) : (^old_phase);
-  assign parity_last     = ~(^s4_mfi);
-  assign parity_accepted = take ? (^s4_value) : (^old_accepted);
+  assign parity_phase    = to_pre ? (^s5_mfi) : (^old_phase);
+  assign parity_last     = ~(^s5_mfi);
+  assign parity_accepted = take ? (^s5_value) : (^old_accepted);
   assign parity_loss     = ~clear_loss & (count_loss | (^old_loss));
   assign parity_mismatch = vote ? (~mismatch_clear & (^mismatch_inc)) : (^old_mismatch);
   assign parity_history  = vote ? (^shift_pad[8:0]) : (^keep_pad[8:0]);
@@ -298,11 +331,11 @@ module ctx_voter #(
   logic [2:0]        zero_mismatch;
   logic [HIST_W-1:0] zero_history;
 
-  assign zero_state    = {1'b0, s4_overhead};
-  assign zero_phase    = s4_overhead ? s4_mfi : 3'd0;
-  assign zero_mismatch = {2'b00, s4_overhead & (|s4_value)};
-  assign zero_history  = s4_overhead ? HIST_W'(s4_value) : '0;
-  assign zero_data     = {zero_history, zero_mismatch, 2'd0, 8'd0, 1'b1, s4_mfi, zero_phase, zero_state};
+  assign zero_state    = {1'b0, s5_overhead};
+  assign zero_phase    = s5_overhead ? s5_mfi : 3'd0;
+  assign zero_mismatch = {2'b00, s5_overhead & (|s5_value)};
+  assign zero_history  = s5_overhead ? HIST_W'(s5_value) : '0;
+  assign zero_data     = {zero_history, zero_mismatch, 2'd0, 8'd0, 1'b1, s5_mfi, zero_phase, zero_state};
   assign zero_pad      = PAD_W'(zero_data);
 
   for (genvar h = 0; h < HALVES; h++) begin : g_zero_par
@@ -315,13 +348,13 @@ module ctx_voter #(
   logic [HALVES-1:0] new_parity;
   logic              new_alarm;
 
-  assign new_data   = use_zero ? zero_data : upd_data;
-  assign new_parity = use_zero ? zero_parity : upd_parity;
+  assign new_data   = s5_use_zero ? zero_data : upd_data;
+  assign new_parity = s5_use_zero ? zero_parity : upd_parity;
   assign new_pad    = PAD_W'(new_data);
-  assign new_alarm  = use_zero | lose;
+  assign new_alarm  = s5_use_zero | lose;
 
-  assign hit          = s4_hit;
-  assign first_hit    = use_zero | first;
+  assign hit          = s5_hit;
+  assign first_hit    = s5_use_zero | first;
   assign new_state    = new_data[1:0];
   assign new_phase    = new_data[4:2];
   assign new_accepted = new_data[16:9];
@@ -350,7 +383,7 @@ module ctx_voter #(
   logic spi_go;
   logic spi_wait;
 
-  assign spi_go = spi_req & ~spi_busy & ~s4_hit & clear_done;
+  assign spi_go = spi_req & ~spi_busy & ~s5_hit & clear_done;
 
   // Load port B from exactly one source
   logic [HALVES*32-1:0] hit_din;
@@ -372,16 +405,16 @@ module ctx_voter #(
       b_addr   <= 8'd0;
       b_din    <= '0;
     end else begin
-      wb_hit   <= s4_hit;
+      wb_hit   <= s5_hit;
       wb_spi   <= spi_go;
-      wb_alarm <= s4_hit & new_alarm;
-      wb_perr  <= s4_hit & use_zero;
+      wb_alarm <= s5_hit & new_alarm;
+      wb_perr  <= s5_hit & s5_use_zero;
       wb_data  <= new_data;
-      if (s4_hit) begin
+      if (s5_hit) begin
         b_men  <= '1;
         b_wen  <= '1;
         b_ren  <= '0;
-        b_addr <= s4_addr;
+        b_addr <= s5_addr;
         b_din  <= hit_din;
       end else if (clearing) begin
         b_men  <= '1;
@@ -411,11 +444,15 @@ module ctx_voter #(
       h1_hit  <= 1'b0;
       h1_addr <= 8'd0;
       h1_data <= '0;
+      h2_hit  <= 1'b0;
+      h2_addr <= 8'd0;
       h2_data <= '0;
     end else begin
       h1_hit  <= wb_hit;
       h1_addr <= b_addr;
       h1_data <= wb_data;
+      h2_hit  <= h1_hit;
+      h2_addr <= h1_addr;
       h2_data <= h1_data;
     end
   end
@@ -457,12 +494,19 @@ module ctx_voter #(
 
   /* verilator lint_off SYNCASYNCNET */
 
-  // R2: a hit read in S2 is written back four cycles after issue
+  // R2: a hit is written back at the latest in S6, five cycles from its read issue in S2
   assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(s4_hit) || (wb_hit && b_addr == $past(s4_addr) && (&b_wen)));
+    !$past(s3_hit, 3)
+    || (wb_hit && (&b_wen) && b_addr == $past(s3_addr, 3))
+    || ($past(wb_hit && (&b_wen), 1) && $past(b_addr, 1) == $past(s3_addr, 3))
+    || ($past(wb_hit && (&b_wen), 2) && $past(b_addr, 2) == $past(s3_addr, 3)));
+
+  // Write-back of the S5 update, issued four cycles earlier
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(s5_hit) || (wb_hit && b_addr == $past(s5_addr) && (&b_wen)));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !wb_hit || ($past(rd_valid, 3) && b_addr == $past(rd_addr, 3)));
+    !wb_hit || ($past(rd_valid, 4) && b_addr == $past(rd_addr, 4)));
 
   // R3: host and pipeline never share port B
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -470,7 +514,7 @@ module ctx_voter #(
 
   // Host writes only reach a drained pipeline
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(spi_go && spi_we) || !(rd_valid || s3_valid || s4_hit));
+    !(spi_go && spi_we) || !(rd_valid || s3_valid || s4_hit || s5_hit));
 
   /* verilator lint_on SYNCASYNCNET */
 

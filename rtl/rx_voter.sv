@@ -1,4 +1,4 @@
-// Receive pipeline S0 to S5
+// Receive pipeline S0 to S6
 
 module rx_voter #(
   parameter int VOTE_DEPTH = 5,

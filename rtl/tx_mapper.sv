@@ -1,4 +1,4 @@
-// Egress mapper and transmit pipeline T0 to T5
+// Egress mapper and transmit pipeline T0 to T6
 
 module tx_mapper #(
   parameter int VOTE_DEPTH = 5,
@@ -286,7 +286,7 @@ module tx_mapper #(
 
   assign cal_rdata = {16'd0, t2_cal};
 
-  // Word stages T1 to T4, with the calendar access cycle between T1 and T2
+  // Word stages T1 to T6, with the calendar access cycle between T1 and T2
   logic        t1_valid;
   logic        t1_frame;
   logic [15:0] t1_word;
@@ -323,6 +323,10 @@ module tx_mapper #(
   logic        t5_frame;
   logic [15:0] t5_word;
   logic [2:0]  t5_mfi;
+  logic        t6_valid;
+  logic        t6_frame;
+  logic [15:0] t6_word;
+  logic [2:0]  t6_mfi;
   logic [31:0] buf0_q;
   logic [31:0] buf1_q;
 
@@ -368,6 +372,10 @@ module tx_mapper #(
       t5_frame    <= 1'b0;
       t5_word     <= 16'd0;
       t5_mfi      <= 3'd0;
+      t6_valid    <= 1'b0;
+      t6_frame    <= 1'b0;
+      t6_word     <= 16'd0;
+      t6_mfi      <= 3'd0;
       buf0_q      <= 32'd0;
       buf1_q      <= 32'd0;
     end else begin
@@ -411,6 +419,10 @@ module tx_mapper #(
       t5_frame    <= t4_frame;
       t5_word     <= t4_word;
       t5_mfi      <= t4_mfi;
+      t6_valid    <= t5_valid;
+      t6_frame    <= t5_frame;
+      t6_word     <= t5_word;
+      t6_mfi      <= t5_mfi;
       buf0_q      <= abuf0_b_dout;
       buf1_q      <= abuf1_b_dout;
     end
@@ -420,7 +432,7 @@ module tx_mapper #(
   assign abuf0_b_addr = {t2_slot0, t2_cal[7:1]};
   assign abuf1_b_addr = abuf0_b_addr;
 
-  // T4 buffer word, registered for the context update in T5
+  // T4 buffer word, registered for the voter's S4 in T5 and kept for the egress word in T6
   // The context read trails the buffer read by one cycle, so the half select
   // and the overhead compare of the source word stay out of the update cone.
   logic [7:0]  s3_addr;
@@ -428,6 +440,7 @@ module tx_mapper #(
   logic [15:0] buf_pick;
   logic [15:0] buf_word;
   logic        buf_overhead;
+  logic [15:0] source_word;
 
   assign buf_entry = t4_slot1 ? buf1_q : buf0_q;
   assign buf_pick  = t4_odd ? buf_entry[31:16] : buf_entry[15:0];
@@ -436,9 +449,11 @@ module tx_mapper #(
     if (!rst_n) begin
       buf_word     <= 16'd0;
       buf_overhead <= 1'b0;
+      source_word  <= 16'd0;
     end else begin
       buf_word     <= buf_pick;
       buf_overhead <= (buf_pick[15:11] == 5'b10101) & (buf_pick[10:8] == t4_mfi);
+      source_word  <= buf_word;
     end
   end
 
@@ -487,23 +502,23 @@ module tx_mapper #(
     .ev_parity     (ev_parity)
   );
 
-  // Egress word from the updated context
+  // Egress word from the context updated in T6
   logic [15:0] egress_word;
 
   always_comb begin
-    egress_word = t5_word;
+    egress_word = t6_word;
     if (hit) begin
       if (new_state != 2'd2) begin
         egress_word = 16'd0;
-      end else if (first_hit && (t5_mfi == new_phase)) begin
+      end else if (first_hit && (t6_mfi == new_phase)) begin
         egress_word = {5'b10101, new_phase, new_accepted};
       end else begin
-        egress_word = buf_word;
+        egress_word = source_word;
       end
     end
   end
 
-  // T6 write into the FIFO
+  // T7 write into the FIFO
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en     <= 1'b0;
@@ -511,8 +526,8 @@ module tx_mapper #(
       wr_data   <= 16'd0;
       in_flight <= 4'd0;
     end else begin
-      wr_en     <= t5_valid;
-      wr_frame  <= t5_frame;
+      wr_en     <= t6_valid;
+      wr_frame  <= t6_frame;
       wr_data   <= egress_word;
       in_flight <= in_flight + 4'(issue) - 4'(wr_en);
     end

@@ -1127,6 +1127,7 @@ module shapinsay_tb;
     spi_check(15'h2110);
   endtask
 
+  `include "context_forward_tb.sv"
 
   // Watchdog
   initial begin
@@ -1171,6 +1172,7 @@ module shapinsay_tb;
       "registers": run_registers();
       "spi": run_spi();
       "bist": run_bist();
+      "forward": run_forward();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
