@@ -35,7 +35,7 @@ The plan was reviewed against the requirements before design work started, and a
    * - R5
      - Forwarding from the write-back register alone misses a hit three cycles later, whose macro read falls on the edge of the write.
      - high
-     - A history of the last writes covers the distances that the macro read misses, 1 to 4 since the context stage that follows the freeze.
+     - The write-back register and a history of the last two writes cover distances 1 to 4.
      - run ``vote`` (distances 1 to 5, at 100 MHz and at the core period)
    * - R6
      - Contexts are never cleared, so a start from random memory flags parity on most sub-slots, and clearing them while the line runs overflows the receive FIFO.

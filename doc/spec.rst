@@ -205,7 +205,7 @@ An egress overhead value therefore changes only after D agreeing multiframes, an
 Context pipeline
 ----------------
 
-Both directions use one voter structure. Stage S0 holds a position and S1 drives the calendar address from a register. The calendar access takes the next cycle, because the calendar's clock-to-output (5.1 ns at the slow corner) leaves no room for logic after it. S2 registers the calendar data and issues the context read on port A (and, on transmit, the buffer read), S3 is the macro access, S4 registers the context, checks the parity of each half and selects the context that the hit starts from, S5 registers that context and computes the update, and S6 holds the write-back register, which drives port B and is written at the end of S6. Read issue to write-back spans the five stages S2 to S6, which is the limit of five cycles. The update in S5, from its registers through the forward multiplexer, the history compare, the vote and the counters to the write-back register, takes one cycle, so that a hit can start from the result of the hit one cycle ahead of it.
+Both directions use one voter structure. Stage S0 holds a position and S1 drives the calendar address from a register. The calendar access takes the next cycle, because the calendar's clock-to-output (5.1 ns at the slow corner) leaves no room for logic after it. S2 registers the calendar data and issues the context read on port A, S3 is the macro access, S4 registers the context, checks the parity of each half and selects the context that the hit starts from, S5 registers that context and computes the update, and S6 holds the write-back register, which drives port B and is written at the end of S6. Read issue to write-back spans the five stages S2 to S6, which is the limit of five cycles. On transmit the buffer read is issued one cycle ahead of S2, from the calendar data registered there, and the context read follows one cycle later. The update in S5, from its registers through the forward multiplexer, the history compare, the vote and the counters to the write-back register, takes one cycle, so that a hit can start from the result of the hit one cycle ahead of it.
 
 A sub-slot can be hit in consecutive cycles, and the macro read does not yet return writes at distances 1 to 4 cycles (at distance 4 the read and the write fall on the same edge). S4 compares the sub-slot of its hit with those of the hits in S5, in the write-back register and in a two-entry history of the last writes. For a hit at distance 2 to 4, S4 takes the youngest of the write-back register and the history entries that holds the same sub-slot in place of the macro data. For a hit at distance 1, S5 takes the write-back register itself, so the forward multiplexer in the loop has two inputs and a registered select. A parity error is taken only when the macro data is used, and it reaches S5 as one registered bit.
 

@@ -16,7 +16,7 @@ Context pipeline stage after the freeze
 
 The third full pass missed setup at the slow corner by 0.797 ns in its sign-off run, and by about 0.15 ns after every repair that the flow can make. The worst path runs in the receive voter's context loop, from the registered macro read data (``u_core.u_rx_voter.u_ctx.s4_mac``) through the parity of each half, the forward multiplexer, the history compare and the state decode to the write-back register (``b_din``). Bit i of the read data and bit i of the write data lie within about 10 um of each other along the macro's 703 um pin edge, so the per-bit part of the path is short. The delay is in the terms that gather bits from the whole edge and fan back out across it: the parity that selects the cleared context, the history compare and the state decode. No placement change removes that distance, so the loop was shortened in the RTL.
 
-``ctx_voter`` now has one register stage ahead of the loop. S4 registers the macro data, checks the parity of both halves and compares the hit's sub-slot with the hits in S5, in the write-back register and in both history entries. A write at distance 2 to 4 replaces the macro data there. S5 registers that context, the parity verdict as one bit and the word, and holds the one-cycle update, whose forward multiplexer now has two inputs (the write-back register for a hit one cycle behind, else the S5 register). S6 is the write-back register. Read issue to write-back grows from four cycles to five, which is the limit in R2 of *Shapinsay-FGX design review*. The macro read does not return a write at distances 1 to 4, and the second history entry now carries its sub-slot and valid bit, so distance 4 is forwarded. Host accesses still take port B only in cycles without a write-back, now judged on the S5 hit. The transmit mapper keeps its egress word behind the update with one more word stage (T6), and counts up to nine words in flight. The register names that the sign-off configuration and the flow use (``u_ctx``, ``s4_mac``, ``b_din``, ``b_addr``, ``wb_*``, ``h1_*``, ``h2_*``) are kept.
+``ctx_voter`` now has one register stage ahead of the loop. S4 registers the macro data, checks the parity of both halves and compares the hit's sub-slot with the hits in S5, in the write-back register and in both history entries. A write at distance 2 to 4 replaces the macro data there. S5 registers that context, the parity verdict as one bit and the word, and holds the one-cycle update, whose forward multiplexer now has two inputs (the write-back register for a hit one cycle behind, else the S5 register). S6 is the write-back register. Read issue to write-back grows from four cycles to five, which is the limit in R2 of *Shapinsay-FGX design review*. The macro read does not return a write at distances 1 to 4, and the second history entry now carries its sub-slot and valid bit, so distance 4 is forwarded. Host accesses still take port B only in cycles without a write-back, now judged on the S5 hit. The transmit mapper keeps its egress word behind the update with one more word stage (T6), and counts up to nine words in flight. The registers keep their names (``u_ctx``, ``s4_mac``, ``b_din``, ``b_addr``, ``wb_*``, ``h1_*``, ``h2_*``), which the run records and the pending list use.
 
 .. list-table::
    :header-rows: 1
