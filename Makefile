@@ -165,7 +165,7 @@ check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
 	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
 
 test-own-checks:
-	for case in rail_taps check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound; do tests/cases/$$case/run.sh || exit 1; done
+	for case in rail_taps check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:

@@ -103,6 +103,51 @@ The plan was reviewed against the requirements before design work started, and a
      - Host reads use port B in cycles without a write-back, so a read and a write of one address never fall on one edge.
      - run ``contexts`` (reads during traffic); assertion in the context voter
 
+Context pipeline stage
+----------------------
+
+The register stage ahead of the context loop, added after the RTL freeze (*RTL freeze*, Context pipeline stage after the freeze), was reviewed in the same way as the plan. The reader had no part in the change and was given the requirements, the changed specification and the change. The reader found no fault in the forwarding, the port B exclusion, the parity clear or the reset behaviour, and raised the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+   * - C1
+     - The timing gain was not measured, and the history compare, the vote and the use of the parity verdict stay in the loop. The transmit S4 select and the egress word have no budget row.
+     - medium
+     - Time S4, the loop and the egress word on the placed design at slow with maximum RC.
+     - measured on the release layout (commit ``45c9692``): receive loop +0.224 ns and transmit loop +1.233 ns, against +0.060 and +0.344 ns on the layout without the stage (commit ``0ceb2f0``); receive S4 +1.006 ns; transmit S4 -0.030 ns at two endpoints, which stays open
+   * - C2
+     - A parity error followed by a forwarded hit is never simulated, so a copy that cleared the context a second time would pass.
+     - low
+     - Bad-parity host writes to sub-slots that are hit again at distances 1 to 5, with one parity event each.
+     - added to the ``forward`` run after the release commit; a copy that leaves the second history entry out of the parity decision now fails it (``tests/cases/forward_distance``)
+   * - C3
+     - Youngest-first priority between the two history entries is not tested: a copy with the second entry taken ahead of the first passes every run.
+     - low
+     - Sub-slots whose hits meet the write-back register and both entries at once.
+     - sub-slots on positions 180, 181, 184 and 200 to 203 added to the ``forward`` run; the swapped copy still passes, because two entries that match one sub-slot hold writes of one frame, which carry the same context, so the swap changes nothing at the pins
+   * - C4
+     - The R2 assertion can be met by an earlier hit's write-back of the same sub-slot.
+     - low
+     - Check the bound per hit, or state what holds it.
+     - The exact bound rests on the pair of assertions: R2, and the one that a write-back follows its read issue by four cycles with the same address. ``tests/cases/r2_write_back_bound`` now fails a six-cycle copy of each voter on its own.
+   * - C5
+     - The pipeline text placed the transmit buffer read in S2, against the budget table.
+     - low
+     - Correct the text.
+     - corrected in the specification
+   * - C6
+     - The removed-forwarding copies that the forward run failed on are not kept as tests, and two sentences of the records were loose.
+     - low
+     - Keep the distance 1 and 4 copies as test cases, and reword.
+     - reworded; ``tests/cases/forward_distance`` fails copies with the distance 1 or the distance 4 forwarding removed
+
 Status of the covering checks
 -----------------------------
 
