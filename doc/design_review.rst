@@ -151,6 +151,38 @@ The register stage ahead of the context loop, added after the RTL freeze (*RTL f
 Status of the covering checks
 -----------------------------
 
-Every testbench run and RTL assertion named above runs and passes in the sign-off command's bench check, on the RTL and, in its gate-level check, on the synthesized and final netlists. The planted stall of R4 fails the saturation run as it must. The floorplan check of R10 passes on the placed design. The FIFO proof of R8 is undecided: the ABC PDR engine proved three of its five assertions in 25 minutes, and the item stands in the pending list.
+The status below is that of release 1.0 (commit ``45c9692``, run record *Release 1.0*) unless a row says otherwise.
 
-On the third full pass to a sealed GDS, hold is met at the fast corner in every mode, the macro data inputs included (R11), and the transmit outputs keep their delay cells (R12). The insertion and skew script of R13 fails: insertion is 2.953 ns against 3.5 ns, but skew is 0.924 ns against 0.7 ns at the slow corner, because the BIST registers' gated tree arrives last. That item stands in the pending list.
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - test or run
+     - status
+   * - R1, R3, R4, R6, R9, R14, S1 to S4
+     - the runs named above, their assertions, and the planted stall of R4 (the sign-off faults check)
+     - pass on the RTL and, in the gate-level check, on the synthesized and final netlists from random and all-ones starts; the planted stall fails the saturation run
+   * - R2, R5
+     - ``vote`` and ``forward`` runs (distances 1 to 5 in both directions), the R2 assertion with the exact-latency assertion beside it, ``tests/cases/r2_write_back_bound`` and ``tests/cases/forward_distance``
+     - pass; the six-cycle copies and the copies with the distance 1 or 4 forwarding removed fail (tests added after the release commit, run on the RTL)
+   * - R7
+     - ``bist`` run, the enable assertion, and the memory BIST on the final netlist (``make bist-gatesim``)
+     - pass; a stuck data bit planted in one macro fails it and names that macro
+   * - R8
+     - ``resets`` run and the FIFO proof (``make formal``)
+     - pass; the proof now decides by k-induction in about 12 s
+   * - R10
+     - placement in CI and the floorplan check
+     - pass
+   * - R11
+     - hold at slow and fast in every mode
+     - pass, +0.008 ns worst (shift mode, fast corner)
+   * - R12
+     - output hold at slow and fast, and the electrical check
+     - output hold passes; the electrical check stays open on pins inside the core
+   * - R13
+     - the insertion and skew script at slow and fast on the final layout
+     - pass: 3.008 ns and 0.596 ns at slow
+   * - C1
+     - timing of the context stage on the layout
+     - open: setup misses by 0.030 ns at two endpoints of the transmit S4 select

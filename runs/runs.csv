@@ -29,3 +29,7 @@ closure_eco_neighbours,third pass routed repair with free neighbours (extracted;
 fourth_pass,grt (after antenna repair),-0.878,-1.366,0.287,0,not run,not measured
 fourth_pass,drt (extracted),-1.015,-5.006,0.228,0,0,not measured
 fourth_pass,routed repair by resizing (extracted),-0.072,-0.072,0.228,0,0,not measured
+context_stage_absent,make signoff on 0ceb2f0 (stopped in its sign-off step),0.060,0,0.204,0,0,not measured
+release_1_0,grt (after the second repair),0.101,0,0.322,0,not run,not measured
+release_1_0,drt (extracted),-0.068,-0.068,0.226,0,0,not measured
+release_1_0,signoff (FAIL on record; slack and electrical open),-0.030,-0.042,0.008 (fast),0,0,439535
