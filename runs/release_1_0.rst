@@ -142,6 +142,17 @@ Memory BIST
 
 The memory BIST run on the final netlist is reported in the closing notes of this release if it finished in time; its planted-fault case was seen failing on the third pass's netlist and naming ``u_core.u_rx_ctx1.u_sram``.
 
+Mutant survivors
+----------------
+
+The mutant check passes (27 of 30 and 18 of 20). No test at the pins can see the survivors, for these reasons:
+
+- hunter ``bad_count`` bit 1 in pre-lock: the count is read only in lock and loss, and both are entered with it at 0;
+- the scan output multiplexer's select: the RTL ties the chain ends low, and the chains exist only in the netlist;
+- the BIST clock gate's test enable: in functional mode it only clocks idle BIST registers, and in scan mode only chains 11 and 12 would show it;
+- ``cal_busy`` stuck at 0 on its hold path (control draw): the repeated calendar access acknowledges after the request has dropped, and SPI frames are microseconds apart;
+- ``u_mapper.u_ctx.spi_ack`` without reset (control draw): it is cleared on the first clock and used only while a request is held.
+
 Not run or not checked
 ----------------------
 
