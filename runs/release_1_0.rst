@@ -62,7 +62,7 @@ Own checks
    * - ``scripts/virus_report.sh``
      - pass: line rate both ways, every driven macro port group and unit toggles, 97.78% of pins annotated, 49,566 core cycles, 143.3 mW at typical
    * - ``scripts/bist_gatesim.sh``
-     - see *Memory BIST* below
+     - pass at zero delay and with SDF at slow and fast
    * - ``scripts/views.sh`` and ``scripts/views_readback.sh``
      - pass: GDS, LEF (2087 x 2087 um, 49 pins), Liberty at three corners, both netlists, SPEF at 1.12, 1 and 0.88, SDC of three modes
 
@@ -140,7 +140,7 @@ The largest spots left lie along ``u_abuf1``'s south edge. A VSS strap between t
 Memory BIST
 -----------
 
-The memory BIST run on the final netlist is reported in the closing notes of this release if it finished in time; its planted-fault case was seen failing on the third pass's netlist and naming ``u_core.u_rx_ctx1.u_sram``.
+``scripts/bist_gatesim.sh`` on the release's final netlist passed at zero delay and with SDF from the routed layout at slow and at fast (``PASS bist_gatesim: zero, slow, fast``), with ``BIST_STATUS`` reading ``000100ff``: all eight macros done without a fail. Icarus took the cells' and pads' delays and the wires of 10 ps or more from the SDF; shorter wires, conditional arcs and timing checks were left out, as the script prints. Its planted-fault case, a data bit stuck in one macro's model, was run on the third pass's netlist, where it failed the BIST at every corner and named ``u_core.u_rx_ctx1.u_sram`` alone; it was not run again on the release's netlist.
 
 Mutant survivors
 ----------------
