@@ -42,6 +42,7 @@ The figures come from the release 1.0 run (commit `45c9692`, sign-off step at `6
 | line FIFO with independent resets | proved | proved by k-induction | `make formal` (pass) |
 | power virus | every port group and unit toggles | yes, 97.78% of pins annotated | `scripts/virus_report.sh` (pass) |
 | hand-off views | read back | all read back | `scripts/views_readback.sh` (pass) |
+| memory BIST on the final netlist | all eight macros pass | pass at zero delay and with SDF at slow and fast | `scripts/bist_gatesim.sh` (pass) |
 
 ## What is closed and what is open
 
