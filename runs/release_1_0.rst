@@ -158,4 +158,4 @@ Not run or not checked
 
 - The own checks after the IR map did not run through ``make``, as said above.
 - The tests added for the review of the context stage (commit after ``6c4e8a3``) were run on the RTL (bench 17 of 17, coverage 99.35% and 98.69%, mutants 27 of 30 and 18 of 20), not in this run's gate-level check.
-- CI of the release commit was not run; CI of commit ``2c354cc`` passed 8 of 8 steps in about 31 minutes, the mutant group alone taking 30.6.
+- CI of commit ``2c354cc`` passed 8 of 8 steps in about 31 minutes, the mutant group alone taking 30.6. CI of commit ``0e03bbd``, after the release, passed 7 of 8 in about 37 minutes: the utilization test took the real floorplan as its passing case, and that floorplan now lies at 54.17%. The test now builds its passing case (commit ``26b8207``), and that step, rerun in the same clean clone, passes. The whole CI was not run again after that change.
