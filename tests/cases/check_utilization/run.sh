@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Utilization check on a copy inside the band and on a copy with the core widened
+# Utilization check on the floorplan and on a copy with the core widened
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 work=build/tests/check_utilization
@@ -33,36 +33,14 @@ if ! WORK="$PWD/$work" make -s tcl SCRIPT="$work/widen.tcl" > "$work/widen.log" 
     exit 1
 fi
 
-# Take 200 registers out of a copy, which puts its utilization inside the band
-# The release's own floorplan lies at 54.17%, over the band (a miss in the pending list), so the
-# passing case is built here rather than taken from the design.
-echo "writing $work/fewer_flops.odb"
-cat > "$work/fewer.tcl" <<'TCL'
-read_db $::env(WORK)/floorplan.odb
-set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {$removed == 200} break
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-  odb::dbInst_destroy $inst
-  incr removed
-}
-puts "removed $removed registers"
-write_db $::env(WORK)/fewer_flops.odb
-TCL
-if ! WORK="$PWD/$work" make -s tcl SCRIPT="$work/fewer.tcl" > "$work/fewer.log" 2>&1; then
-    cat "$work/fewer.log"
-    echo "FAIL: the copy with fewer registers was not written (see $work/fewer.log)"
+# Check the floorplan copy, which must pass
+echo "checking the floorplan"
+if ! CHECK_DESIGN="$PWD/$work/floorplan.odb" make -s tcl SCRIPT=scripts/check_utilization.tcl > "$work/floorplan.log" 2>&1; then
+    cat "$work/floorplan.log"
+    echo "FAIL: the floorplan fails the utilization check"
     exit 1
 fi
-
-# Check the copy with fewer registers, which must pass
-echo "checking the copy with 200 registers fewer"
-if ! CHECK_DESIGN="$PWD/$work/fewer_flops.odb" make -s tcl SCRIPT=scripts/check_utilization.tcl > "$work/fewer_flops.log" 2>&1; then
-    cat "$work/fewer_flops.log"
-    echo "FAIL: the copy inside the band fails the utilization check"
-    exit 1
-fi
-grep -E '^core|^starting|^PASS' "$work/fewer_flops.log"
+grep -E '^core|^starting|^PASS' "$work/floorplan.log"
 
 # Check the widened copy, which must fail on both the shape and the utilization
 echo "checking the widened core"
