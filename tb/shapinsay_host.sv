@@ -28,13 +28,8 @@ module shapinsay_host (
   end
 
   // One frame of up to 56 edges; cs_n rises cs_after ns after the last edge
-  // Keep this task out of line, because inlined at each of its 500 or so calls it made the test
-  // process too large to compile in reasonable time. The IMPURE waiver is safe here, since the
-  // logic that reads the pins it drives wakes on the same triggers either way.
-  // verilator lint_off IMPURE
   task automatic frame(input bit read, input logic [14:0] addr, input logic [31:0] wdata, input int edges,
                        input realtime cs_after, output logic [31:0] rdata);
-    /*verilator no_inline_task*/
     logic [55:0] bits;
     realtime gap;
     bits = {read, addr, read ? 32'h0 : wdata, 8'h00};
@@ -80,6 +75,5 @@ module shapinsay_host (
     last_rise = $realtime;
     frames++;
   endtask
-  // verilator lint_on IMPURE
 
 endmodule

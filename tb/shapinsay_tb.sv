@@ -155,10 +155,7 @@ module shapinsay_tb;
   endtask
 
   // Host write; the model takes it unless a reset overlapped the frame
-  // This task and spi_read are kept out of line like host.frame, for the same reason.
-  // verilator lint_off IMPURE
   task automatic spi_write(logic [14:0] addr, logic [31:0] data, realtime cs_after = 25.0);
-    /*verilator no_inline_task*/
     logic [31:0] unused;
     logic [3:0] previous;
     int resets;
@@ -178,7 +175,6 @@ module shapinsay_tb;
 
   // Host read, checked against the model over the frame
   task automatic spi_read(logic [14:0] addr, output logic [31:0] data, input bit check = 1);
-    /*verilator no_inline_task*/
     int resets;
     logic [31:0] expected;
     after_reset_gap();
@@ -193,7 +189,6 @@ module shapinsay_tb;
     if (!model.read_ok(addr, data, host.edge_time[16] - 1000.0, host.edge_time[24] + 1000.0, expected))
       fail($sformatf("read of %h returned %h, expected %h", addr, data, expected));
   endtask
-  // verilator lint_on IMPURE
 
   task automatic spi_check(logic [14:0] addr);
     logic [31:0] data;
