@@ -207,7 +207,7 @@ Context pipeline
 
 Both directions use one voter structure. Stage S0 holds a position and S1 drives the calendar address from a register. The calendar access takes the next cycle, because the calendar's clock-to-output (5.1 ns at the slow corner) leaves no room for logic after it. S2 registers the calendar data and issues the context read on port A, S3 is the macro access, S4 registers the context, checks the parity of each half and selects the context that the hit starts from, S5 registers that context and computes the update, and S6 holds the write-back register, which drives port B and is written at the end of S6. Read issue to write-back spans the five stages S2 to S6, which is the limit of five cycles. On transmit the buffer read is issued one cycle ahead of S2, from the calendar data registered there, and the context read follows one cycle later. The update in S5, from its registers through the forward multiplexer, the history compare, the vote and the counters to the write-back register, takes one cycle, so that a hit can start from the result of the hit one cycle ahead of it.
 
-A sub-slot can be hit in consecutive cycles, and the macro read does not yet return writes at distances 1 to 4 cycles (at distance 4 the read and the write fall on the same edge). S4 compares the sub-slot of its hit with those of the hits in S5, in the write-back register and in a two-entry history of the last writes. For a hit at distance 2 to 4, S4 takes the youngest of the write-back register and the history entries that holds the same sub-slot in place of the macro data. For a hit at distance 1, S5 takes the write-back register itself, so the forward multiplexer in the loop has two inputs and a registered select. A parity error is taken only when the macro data is used, and it reaches S5 as one registered bit.
+A sub-slot can be hit in consecutive cycles, and the macro read does not yet return writes at distances 1 to 4 cycles (at distance 4 the read and the write fall on the same edge). The hit in S4 is matched against the hits in S5, in the write-back register and in a two-entry history of the last writes. These compares are made one cycle early, in S3, against the registers that load the compared ones (the hit in S4 against S3, S5 against S3, the write-back register against S3 and the first history entry against S3), and S4 receives them as registered bits. For a hit at distance 2 to 4, S4 takes the youngest of the write-back register and the history entries that holds the same sub-slot in place of the macro data. Its select is a registered one-hot choice of four sources, with a copy for each byte lane of the context word. For a hit at distance 1, S5 takes the write-back register itself, so the forward multiplexer in the loop has two inputs and a registered select. A parity error is taken only when the macro data is used, and it reaches S5 as one registered bit. The alarm output takes its sub-slot from a copy of the write-back address of its own, so that the alarm decode does not load the address that the compares read.
 
 The pipeline never stalls. Calendar accesses from SPI use cycles in which no position drives the calendar. Context reads and writes from SPI use port B in cycles without a write-back, so a host read never meets a write of the same address, and port A stays a plain register-to-macro path.
 
@@ -221,7 +221,7 @@ Each FIFO holds 16 words of 17 bits (the word and its frame marker) with Gray-co
 Memory BIST
 -----------
 
-The BIST sequencer runs March C- on every macro through its BIST ports: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words. On a two-port macro port A runs the test, and a last up (r0) element reads through port B. All eight macros run side by side. A macro's done bit is set when its test has ended, and its fail bit when any read differed.
+The BIST sequencer runs March C- on every macro through its BIST ports: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words. On a two-port macro port A runs the test, and a last up (r0) element reads through port B. All eight macros run side by side. A macro's done bit is set when its test has ended, and its fail bit when any read differed. The BIST compares the read data in the registers that the datapath places at each macro's read pins, so every read data pin has exactly one load. Only port A of the alignment buffers, which the datapath never reads, has BIST capture registers of its own. Because the datapath reset clears those registers, a datapath reset requested through ``CONTROL`` during BIST makes the result invalid, and it must not be requested then.
 
 The macros' ``BIST_EN`` pins follow the sampled ``bist_mode``, which changes only in reset, while every enable of the macro is low. The BIST clock is gated off outside BIST mode.
 
@@ -272,7 +272,7 @@ The core is square at 53% starting utilization (the synthesized cells with flip-
    * - 2P macro read
      - 5.4 ns clock-to-output, 0.27 ns derate, 0.2 ns uncertainty and 0.35 ns setup leave 0.9 ns of the 7.142 ns period for the wire to the read register and the clock skew, so every read register is placed at its macro's pins
    * - context loop
-     - about ten gates from the S5 registers to the write-back register, against 6.6 ns after uncertainty and derate, with the parity check and the sub-slot compare one stage earlier in S4
+     - about ten gates from the S5 registers to the write-back register, against 6.6 ns after uncertainty and derate, with the parity check one stage earlier in S4 and the sub-slot compares two stages earlier in S3
    * - transmit source word
      - the buffer word is selected and checked for the overhead marker in S3, because the buffer read runs one cycle ahead of the context read, and is registered twice on its way to the update
    * - core clock insertion

@@ -34,6 +34,7 @@ module ctx_voter #(
   output logic                   a_ren,
   output logic [7:0]             a_addr,
   input  logic [HALVES*32-1:0]   a_dout,
+  output logic [HALVES*32-1:0]   a_dout_q,
 
   // Context macros, port B writes and host reads
   output logic [HALVES-1:0]      b_men,
@@ -42,6 +43,7 @@ module ctx_voter #(
   output logic [7:0]             b_addr,
   output logic [HALVES*32-1:0]   b_din,
   input  logic [HALVES*32-1:0]   b_dout,
+  output logic [HALVES*32-1:0]   b_dout_q,
 
   // Host access
   input  logic                   spi_req,
@@ -129,33 +131,64 @@ module ctx_voter #(
     assign half_err[h] = ^s4_mac[32*h +: 32];
   end
 
-  // Compare with the writes ahead, youngest first
-  logic               s5_hit;
-  logic [7:0]         s5_addr;
-  logic               match_s5;
-  logic               match_wb;
-  logic               match_h1;
-  logic               match_h2;
-  logic               match_any;
-  logic [DATA_W-1:0]  older_data;
+  // Decide the S4 matches a cycle ahead, from the registers that load the compared ones
+  // s5_addr, b_addr, h1_addr and h2_addr each load from the address compared here
+  // when their hit is set, so the registered matches equal compares with s4_addr
+  // (asserted below).
+  logic       s5_hit;
+  logic [7:0] s5_addr;
+  logic       next_wb;
+  logic       next_h1;
+  logic       next_h2;
+  logic       match_s5;
+  logic       match_any;
 
-  assign match_s5  = s5_hit & (s5_addr == s4_addr);
-  assign match_wb  = wb_hit & (b_addr == s4_addr);
-  assign match_h1  = h1_hit & (h1_addr == s4_addr);
-  assign match_h2  = h2_hit & (h2_addr == s4_addr);
-  assign match_any = match_s5 | match_wb | match_h1 | match_h2;
+  assign next_wb = s5_hit & (s5_addr == s3_addr);
+  assign next_h1 = wb_hit & (b_addr == s3_addr);
+  assign next_h2 = h1_hit & (h1_addr == s3_addr);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_s5 <= 1'b0;
+    end else begin
+      match_s5 <= s4_hit & (s4_addr == s3_addr);
+    end
+  end
+
+  // Register the data select one-hot, youngest write first, with a copy for each byte lane
+  // The copies are kept so that no single select net spans the whole context word.
+  localparam int LANES = (DATA_W + 7) / 8;
+
+  logic [LANES-1:0] sel_wb;
+  logic [LANES-1:0] sel_h1;
+  logic [LANES-1:0] sel_h2;
+  logic [LANES-1:0] sel_mac;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_sel_lane
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sel_wb[l]  <= 1'b0;
+        sel_h1[l]  <= 1'b0;
+        sel_h2[l]  <= 1'b0;
+        sel_mac[l] <= 1'b1;
+      end else begin
+        sel_wb[l]  <= next_wb;
+        sel_h1[l]  <= ~next_wb & next_h1;
+        sel_h2[l]  <= ~next_wb & ~next_h1 & next_h2;
+        sel_mac[l] <= ~next_wb & ~next_h1 & ~next_h2;
+      end
+    end
+  end
+
+  assign match_any = match_s5 | ~sel_mac[0];
 
   // Take writes at distances 2 to 4 here, so that the loop forwards only distance 1
-  always_comb begin
-    if (match_wb) begin
-      older_data = wb_data;
-    end else if (match_h1) begin
-      older_data = h1_data;
-    end else if (match_h2) begin
-      older_data = h2_data;
-    end else begin
-      older_data = mac_data;
-    end
+  logic [DATA_W-1:0]  older_data;
+
+  for (genvar i = 0; i < DATA_W; i++) begin : g_older
+    assign older_data[i] = (sel_wb[i/8] & wb_data[i]) | (sel_h1[i/8] & h1_data[i])
+                         | (sel_h2[i/8] & h2_data[i]) | (sel_mac[i/8] & mac_data[i]);
   end
 
   // S5 stage
@@ -487,9 +520,25 @@ module ctx_voter #(
     end
   end
 
-  // Alarms leave from the write-back register
+  // Alarms leave from a copy of the write-back address, loaded only by hits
+  // The alarm decode then does not load the address that the forward compare reads. An alarm is
+  // only set by a hit, so the copy equals b_addr whenever alarm_set is high (asserted below).
+  logic [7:0] alarm_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alarm_addr <= 8'd0;
+    end else if (s5_hit) begin
+      alarm_addr <= s5_addr;
+    end
+  end
+
+  // The BIST compares the same capture registers
+  assign a_dout_q = s4_mac;
+  assign b_dout_q = b_cap;
+
   assign alarm_set     = wb_alarm;
-  assign alarm_subslot = b_addr;
+  assign alarm_subslot = alarm_addr;
   assign ev_parity     = wb_perr;
 
   /* verilator lint_off SYNCASYNCNET */
@@ -515,6 +564,21 @@ module ctx_voter #(
   // Host writes only reach a drained pipeline
   assert property (@(posedge clk) disable iff (!rst_n)
     !(spi_go && spi_we) || !(rd_valid || s3_valid || s4_hit || s5_hit));
+
+  // The early match and the selects equal the S4 compares they replace
+  assert property (@(posedge clk) disable iff (!rst_n)
+    match_s5 == (s5_hit && s5_addr == s4_addr));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    sel_wb == {LANES{wb_hit && b_addr == s4_addr}}
+    && sel_h1 == {LANES{!(wb_hit && b_addr == s4_addr) && h1_hit && h1_addr == s4_addr}}
+    && sel_h2 == {LANES{!(wb_hit && b_addr == s4_addr) && !(h1_hit && h1_addr == s4_addr)
+                        && h2_hit && h2_addr == s4_addr}}
+    && sel_mac == {LANES{!(wb_hit && b_addr == s4_addr) && !(h1_hit && h1_addr == s4_addr)
+                         && !(h2_hit && h2_addr == s4_addr)}});
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !alarm_set || alarm_addr == b_addr);
 
   /* verilator lint_on SYNCASYNCNET */
 

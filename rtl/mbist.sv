@@ -21,10 +21,10 @@ module mbist #(
   output logic [7:0]                    b_addr,
   output logic [31:0]                   b_din,
 
-  // Read data
-  input  logic [1:0][15:0]              sp_dout,
-  input  logic [TP_COUNT-1:0][31:0]     tp_a_dout,
-  input  logic [TP_COUNT-1:0][31:0]     tp_b_dout,
+  // Read data, registered at the macro pins
+  input  logic [1:0][15:0]              sp_dout_q,
+  input  logic [TP_COUNT-1:0][31:0]     tp_a_dout_q,
+  input  logic [TP_COUNT-1:0][31:0]     tp_b_dout_q,
 
   // Results, single-port macros first
   output logic [TP_COUNT+1:0]           done,
@@ -53,10 +53,6 @@ module mbist #(
   logic [2:0]  expect_bit;
   logic [2:0]  last_sp;
   logic [2:0]  last_tp;
-
-  logic [1:0][15:0]          sp_dout_q;
-  logic [TP_COUNT-1:0][31:0] tp_a_dout_q;
-  logic [TP_COUNT-1:0][31:0] tp_b_dout_q;
 
   // Decode the March C- element
   // Elements 1 to 4 read then write each address, elements 0, 5 and 6 do one
@@ -132,21 +128,6 @@ module mbist #(
       expect_bit <= {expect_bit[1:0], read_value};
       last_sp <= {last_sp[1:0], running & (element == ELEM_LAST_SP) & op_last};
       last_tp <= {last_tp[1:0], running & (element == ELEM_PORT_B) & op_last};
-    end
-  end
-
-  // Register DOUT before the compare
-  // The macro clock-to-output takes most of the cycle, so DOUT goes straight
-  // into flops.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sp_dout_q <= '0;
-      tp_a_dout_q <= '0;
-      tp_b_dout_q <= '0;
-    end else begin
-      sp_dout_q <= sp_dout;
-      tp_a_dout_q <= tp_a_dout;
-      tp_b_dout_q <= tp_b_dout;
     end
   end
 

@@ -25,18 +25,21 @@ module rx_voter #(
   output logic [7:0]           cal_addr,
   output logic [15:0]          cal_din,
   input  logic [15:0]          cal_dout,
+  output logic [15:0]          cal_dout_q,
 
   // Receive contexts
   output logic                 ctx_a_men,
   output logic                 ctx_a_ren,
   output logic [7:0]           ctx_a_addr,
   input  logic [HALVES*32-1:0] ctx_a_dout,
+  output logic [HALVES*32-1:0] ctx_a_dout_q,
   output logic [HALVES-1:0]    ctx_b_men,
   output logic [HALVES-1:0]    ctx_b_wen,
   output logic [HALVES-1:0]    ctx_b_ren,
   output logic [7:0]           ctx_b_addr,
   output logic [HALVES*32-1:0] ctx_b_din,
   input  logic [HALVES*32-1:0] ctx_b_dout,
+  output logic [HALVES*32-1:0] ctx_b_dout_q,
 
   // Alignment buffer port A
   output logic                 abuf0_a_men,
@@ -135,6 +138,7 @@ module rx_voter #(
   end
 
   assign cal_rdata = {16'd0, s2_cal};
+  assign cal_dout_q = s2_cal;
 
   // Write position pairs into the buffer slot on the odd position
   logic [15:0] even_word;
@@ -247,12 +251,14 @@ module rx_voter #(
     .a_ren         (ctx_a_ren),
     .a_addr        (ctx_a_addr),
     .a_dout        (ctx_a_dout),
+    .a_dout_q      (ctx_a_dout_q),
     .b_men         (ctx_b_men),
     .b_wen         (ctx_b_wen),
     .b_ren         (ctx_b_ren),
     .b_addr        (ctx_b_addr),
     .b_din         (ctx_b_din),
     .b_dout        (ctx_b_dout),
+    .b_dout_q      (ctx_b_dout_q),
     .spi_req       (ctx_req),
     .spi_we        (ctx_we),
     .spi_addr      (ctx_req_addr),

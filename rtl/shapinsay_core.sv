@@ -180,6 +180,18 @@ module shapinsay_core #(
   logic [31:0]               bist_b_din;
   logic [TP_COUNT-1:0][31:0] bist_tp_a_dout;
   logic [TP_COUNT-1:0][31:0] bist_tp_b_dout;
+
+  // Read data registered at the macro pins, which the BIST compares
+  logic [15:0]       rx_cal_dout_q;
+  logic [15:0]       tx_cal_dout_q;
+  logic [CTX_W-1:0]  rx_ctx_a_dout_q;
+  logic [CTX_W-1:0]  rx_ctx_b_dout_q;
+  logic [CTX_W-1:0]  tx_ctx_a_dout_q;
+  logic [CTX_W-1:0]  tx_ctx_b_dout_q;
+  logic [31:0]       abuf0_a_dout_q;
+  logic [31:0]       abuf0_b_dout_q;
+  logic [31:0]       abuf1_a_dout_q;
+  logic [31:0]       abuf1_b_dout_q;
   logic [TP_COUNT+1:0]       bist_done;
   logic [TP_COUNT+1:0]       bist_fail;
   logic [7:0]                bist_done_status;
@@ -345,16 +357,19 @@ module shapinsay_core #(
     .cal_addr      (rx_cal_addr),
     .cal_din       (rx_cal_din),
     .cal_dout      (rx_cal_dout),
+    .cal_dout_q    (rx_cal_dout_q),
     .ctx_a_men     (rx_ctx_a_men),
     .ctx_a_ren     (rx_ctx_a_ren),
     .ctx_a_addr    (rx_ctx_a_addr),
     .ctx_a_dout    (rx_ctx_a_dout),
+    .ctx_a_dout_q  (rx_ctx_a_dout_q),
     .ctx_b_men     (rx_ctx_b_men),
     .ctx_b_wen     (rx_ctx_b_wen),
     .ctx_b_ren     (rx_ctx_b_ren),
     .ctx_b_addr    (rx_ctx_b_addr),
     .ctx_b_din     (rx_ctx_b_din),
     .ctx_b_dout    (rx_ctx_b_dout),
+    .ctx_b_dout_q  (rx_ctx_b_dout_q),
     .abuf0_a_men   (abuf0_a_men),
     .abuf0_a_wen   (abuf0_a_wen),
     .abuf0_a_addr  (abuf0_a_addr),
@@ -408,24 +423,29 @@ module shapinsay_core #(
     .cal_addr        (tx_cal_addr),
     .cal_din         (tx_cal_din),
     .cal_dout        (tx_cal_dout),
+    .cal_dout_q      (tx_cal_dout_q),
     .ctx_a_men       (tx_ctx_a_men),
     .ctx_a_ren       (tx_ctx_a_ren),
     .ctx_a_addr      (tx_ctx_a_addr),
     .ctx_a_dout      (tx_ctx_a_dout),
+    .ctx_a_dout_q    (tx_ctx_a_dout_q),
     .ctx_b_men       (tx_ctx_b_men),
     .ctx_b_wen       (tx_ctx_b_wen),
     .ctx_b_ren       (tx_ctx_b_ren),
     .ctx_b_addr      (tx_ctx_b_addr),
     .ctx_b_din       (tx_ctx_b_din),
     .ctx_b_dout      (tx_ctx_b_dout),
+    .ctx_b_dout_q    (tx_ctx_b_dout_q),
     .abuf0_b_men     (abuf0_b_men),
     .abuf0_b_ren     (abuf0_b_ren),
     .abuf0_b_addr    (abuf0_b_addr),
     .abuf0_b_dout    (abuf0_b_dout),
+    .abuf0_b_dout_q  (abuf0_b_dout_q),
     .abuf1_b_men     (abuf1_b_men),
     .abuf1_b_ren     (abuf1_b_ren),
     .abuf1_b_addr    (abuf1_b_addr),
     .abuf1_b_dout    (abuf1_b_dout),
+    .abuf1_b_dout_q  (abuf1_b_dout_q),
     .abuf0_a_men     (abuf0_a_men),
     .abuf0_a_addr    (abuf0_a_addr),
     .abuf1_a_men     (abuf1_a_men),
@@ -751,27 +771,40 @@ module shapinsay_core #(
     .b_bist_din  (bist_b_din)
   );
 
+  // Register the alignment buffers' port A read data for the BIST
+  // Port A of these macros only writes in functional mode, so no datapath register takes its data.
+  always_ff @(posedge bist_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      abuf0_a_dout_q <= '0;
+      abuf1_a_dout_q <= '0;
+    end else begin
+      abuf0_a_dout_q <= abuf0_a_dout;
+      abuf1_a_dout_q <= abuf1_a_dout;
+    end
+  end
+
   // Collect the two-port read data for the BIST
-  // The third context halves come last so that the first eight results keep
-  // the BIST_STATUS order.
+  // The datapath's registers at the macro pins capture every read, so the BIST compares them
+  // rather than copies of its own. The third context halves come last so that the first eight
+  // results keep the BIST_STATUS order.
   always_comb begin
-    bist_tp_a_dout[0] = rx_ctx_a_dout[31:0];
-    bist_tp_a_dout[1] = rx_ctx_a_dout[63:32];
-    bist_tp_a_dout[2] = tx_ctx_a_dout[31:0];
-    bist_tp_a_dout[3] = tx_ctx_a_dout[63:32];
-    bist_tp_a_dout[4] = abuf0_a_dout;
-    bist_tp_a_dout[5] = abuf1_a_dout;
-    bist_tp_b_dout[0] = rx_ctx_b_dout[31:0];
-    bist_tp_b_dout[1] = rx_ctx_b_dout[63:32];
-    bist_tp_b_dout[2] = tx_ctx_b_dout[31:0];
-    bist_tp_b_dout[3] = tx_ctx_b_dout[63:32];
-    bist_tp_b_dout[4] = abuf0_b_dout;
-    bist_tp_b_dout[5] = abuf1_b_dout;
+    bist_tp_a_dout[0] = rx_ctx_a_dout_q[31:0];
+    bist_tp_a_dout[1] = rx_ctx_a_dout_q[63:32];
+    bist_tp_a_dout[2] = tx_ctx_a_dout_q[31:0];
+    bist_tp_a_dout[3] = tx_ctx_a_dout_q[63:32];
+    bist_tp_a_dout[4] = abuf0_a_dout_q;
+    bist_tp_a_dout[5] = abuf1_a_dout_q;
+    bist_tp_b_dout[0] = rx_ctx_b_dout_q[31:0];
+    bist_tp_b_dout[1] = rx_ctx_b_dout_q[63:32];
+    bist_tp_b_dout[2] = tx_ctx_b_dout_q[31:0];
+    bist_tp_b_dout[3] = tx_ctx_b_dout_q[63:32];
+    bist_tp_b_dout[4] = abuf0_b_dout_q;
+    bist_tp_b_dout[5] = abuf1_b_dout_q;
     for (int h = 2; h < HALVES; h++) begin
-      bist_tp_a_dout[2 * h + 2] = rx_ctx_a_dout[32 * h +: 32];
-      bist_tp_a_dout[2 * h + 3] = tx_ctx_a_dout[32 * h +: 32];
-      bist_tp_b_dout[2 * h + 2] = rx_ctx_b_dout[32 * h +: 32];
-      bist_tp_b_dout[2 * h + 3] = tx_ctx_b_dout[32 * h +: 32];
+      bist_tp_a_dout[2 * h + 2] = rx_ctx_a_dout_q[32 * h +: 32];
+      bist_tp_a_dout[2 * h + 3] = tx_ctx_a_dout_q[32 * h +: 32];
+      bist_tp_b_dout[2 * h + 2] = rx_ctx_b_dout_q[32 * h +: 32];
+      bist_tp_b_dout[2 * h + 3] = tx_ctx_b_dout_q[32 * h +: 32];
     end
   end
 
@@ -792,9 +825,9 @@ module shapinsay_core #(
     .b_ren     (bist_b_ren),
     .b_addr    (bist_b_addr),
     .b_din     (bist_b_din),
-    .sp_dout   ({tx_cal_dout, rx_cal_dout}),
-    .tp_a_dout (bist_tp_a_dout),
-    .tp_b_dout (bist_tp_b_dout),
+    .sp_dout_q   ({tx_cal_dout_q, rx_cal_dout_q}),
+    .tp_a_dout_q (bist_tp_a_dout),
+    .tp_b_dout_q (bist_tp_b_dout),
     .done      (bist_done),
     .fail      (bist_fail)
   );

@@ -34,28 +34,33 @@ module tx_mapper #(
   output logic [7:0]           cal_addr,
   output logic [15:0]          cal_din,
   input  logic [15:0]          cal_dout,
+  output logic [15:0]          cal_dout_q,
 
   // Transmit contexts
   output logic                 ctx_a_men,
   output logic                 ctx_a_ren,
   output logic [7:0]           ctx_a_addr,
   input  logic [HALVES*32-1:0] ctx_a_dout,
+  output logic [HALVES*32-1:0] ctx_a_dout_q,
   output logic [HALVES-1:0]    ctx_b_men,
   output logic [HALVES-1:0]    ctx_b_wen,
   output logic [HALVES-1:0]    ctx_b_ren,
   output logic [7:0]           ctx_b_addr,
   output logic [HALVES*32-1:0] ctx_b_din,
   input  logic [HALVES*32-1:0] ctx_b_dout,
+  output logic [HALVES*32-1:0] ctx_b_dout_q,
 
   // Alignment buffer port B
   output logic                 abuf0_b_men,
   output logic                 abuf0_b_ren,
   output logic [7:0]           abuf0_b_addr,
   input  logic [31:0]          abuf0_b_dout,
+  output logic [31:0]          abuf0_b_dout_q,
   output logic                 abuf1_b_men,
   output logic                 abuf1_b_ren,
   output logic [7:0]           abuf1_b_addr,
   input  logic [31:0]          abuf1_b_dout,
+  output logic [31:0]          abuf1_b_dout_q,
 
   // Buffer port A, watched for R1 only
   input  logic                 abuf0_a_men,
@@ -285,6 +290,7 @@ module tx_mapper #(
   end
 
   assign cal_rdata = {16'd0, t2_cal};
+  assign cal_dout_q = t2_cal;
 
   // Word stages T1 to T6, with the calendar access cycle between T1 and T2
   logic        t1_valid;
@@ -431,6 +437,8 @@ module tx_mapper #(
   // Buffer read at T2, in parallel with the context read
   assign abuf0_b_addr = {t2_slot0, t2_cal[7:1]};
   assign abuf1_b_addr = abuf0_b_addr;
+  assign abuf0_b_dout_q = buf0_q;
+  assign abuf1_b_dout_q = buf1_q;
 
   // T4 buffer word, registered for the voter's S4 in T5 and kept for the egress word in T6
   // The context read trails the buffer read by one cycle, so the half select
@@ -484,12 +492,14 @@ module tx_mapper #(
     .a_ren         (ctx_a_ren),
     .a_addr        (ctx_a_addr),
     .a_dout        (ctx_a_dout),
+    .a_dout_q      (ctx_a_dout_q),
     .b_men         (ctx_b_men),
     .b_wen         (ctx_b_wen),
     .b_ren         (ctx_b_ren),
     .b_addr        (ctx_b_addr),
     .b_din         (ctx_b_din),
     .b_dout        (ctx_b_dout),
+    .b_dout_q      (ctx_b_dout_q),
     .spi_req       (ctx_req),
     .spi_we        (ctx_we),
     .spi_addr      (ctx_req_addr),

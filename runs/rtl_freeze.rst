@@ -66,3 +66,36 @@ The R2 assertion in ``ctx_voter`` now checks the bound itself: a hit is written 
 The mutant draw moved with the edited expressions. Its survivors are the hunter's ``bad_count`` bit, the scan output multiplexer select and the BIST clock gate's test enable as before, and in the control draw the receive calendar's ``cal_busy`` stuck at 0 and the missing reset of the transmit voter's ``spi_ack``.
 
 Not run for this change: synthesis, the layout and its timing, so the slack that the stage gains is not measured, and the gate-level runs. The channel widths in *Shapinsay-FGX floorplan and flow* were derived from the voters' earlier flip-flop counts.
+
+Early match and shared read registers after the freeze
+------------------------------------------------------
+
+Release 1.0 missed setup at the slow corner by 0.030 ns at two endpoints in the functional and BIST modes (*Release 1.0*). The path ran from the transmit voter's write-back address (``u_mapper.u_ctx.b_addr``, which the alarm output shares) through the compare with the S4 sub-slot to the word-wide select of the forwarded context and into ``s5_data``. One ``nand4_1`` drove the select of all 54 bits with a 2.24 ns slew. The same release missed the starting utilization band, at 54.17%, because the context stage had added 178 registers and the die was held.
+
+Two RTL changes answer these, with the function at the pins unchanged:
+
+* ``ctx_voter`` compares one cycle early. S3 compares its sub-slot with the registers that will hold the hits in S5, in the write-back register and in the first history entry when the hit reaches S4, and S4 receives the matches as registers. The word-wide select is a one-hot register with a copy for each byte lane (kept in synthesis), so the S4 select starts at a register and drives eight bits. The alarm output takes its sub-slot from its own copy of the write-back address, loaded by hits only, so the alarm decode no longer loads the address that the compares read. Read issue to write-back stays at five cycles.
+* The memory BIST compares the datapath's own read registers at the macro pins (``s4_mac`` and ``b_cap`` in each voter, the calendar registers ``s2_cal`` and ``t2_cal``, and the transmit buffer registers ``buf0_q`` and ``buf1_q``) instead of copies of its own. Only port A of the alignment buffers, which the datapath never reads, keeps BIST capture registers. This removed 352 flip-flops and gave every macro read pin exactly one load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - this change
+   * - flip-flops after synthesis
+     - 3,782
+     - 3,477
+   * - cell area, flops at 49 um²
+     - 282,071 um²
+     - 261,619 um²
+   * - starting utilization in a 1300.32 um core
+     - 54.17%
+     - 52.96%
+   * - loads on a macro read pin
+     - 2 (datapath and BIST)
+     - 1
+
+Equivalence was checked by a reader who had no part in the change (*Shapinsay-FGX design review*, Early match and shared read registers). The new assertions pin each early match and select to the S4 compare that it replaces, and the alarm copy to ``b_addr`` while ``alarm_set`` is high. The bench passed 17 of 17 items on the changed RTL with its assertions on. The forward run at distances 1 to 5 fails copies of the RTL with the distance 1 or distance 4 forwarding removed, now built without the RTL's assertions so that the bench's own compare must catch them, and ``tests/cases/r2_write_back_bound`` still fails its six-cycle copies on the R2 assertion.
+
+A datapath reset requested through ``CONTROL`` during BIST now clears the registers that the BIST compares, so the result of such a run is invalid. The specification says so.

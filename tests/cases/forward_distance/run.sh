@@ -8,9 +8,9 @@ mkdir -p "$work"
 
 # Copies: name, line of ctx_voter.sv to replace and its replacement, split at @
 copies=(
-    "distance_1@  assign match_s5  = s5_hit & (s5_addr == s4_addr);@  assign match_s5  = 1'b0;"
-    "distance_4@  assign match_h2  = h2_hit & (h2_addr == s4_addr);@  assign match_h2  = 1'b0;"
-    "parity_4@  assign match_any = match_s5 | match_wb | match_h1 | match_h2;@  assign match_any = match_s5 | match_wb | match_h1;"
+    "distance_1@      match_s5 <= s4_hit & (s4_addr == s3_addr);@      match_s5 <= 1'b0;"
+    "distance_4@  assign next_h2 = h1_hit & (h1_addr == s3_addr);@  assign next_h2 = 1'b0;"
+    "parity_4@  assign match_any = match_s5 | ~sel_mac[0];@  assign match_any = match_s5 | sel_wb[0] | sel_h1[0];"
 )
 
 rtl_files=$(python3 -c 'import json; print(" ".join(f[4:] for f in json.load(open("design.json"))["files"]))')
@@ -38,7 +38,8 @@ open(path, "w").write(text.replace(old + "\n", new + "\n"))
 PY
     local rtl=""
     for f in $rtl_files; do rtl="$rtl $dir/rtl/$f"; done
-    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    # Build without the RTL's assertions, so that the bench's own compare must catch the copy
+    verilator --no-assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
         -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$dir/obj" --cc --exe --main \
         --prefix Vbench --top-module shapinsay_tb -o bench --x-initial unique --x-assign unique \
         -Itb -I"$dir/rtl" $models $rtl $bench > "$dir/build.log" 2>&1 \
