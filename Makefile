@@ -23,7 +23,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/1_2_yosys.v
 
 OPENROAD := openroad -no_splash -exit -threads $(NUM_CORES)
 SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_func.sdc \
-       flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc
+       flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc flow/shapinsay_repair.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
 .PHONY: final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE

@@ -55,9 +55,11 @@ The placement stage fails when ``check_setup`` finds an unconstrained endpoint (
 Core and die
 ------------
 
-The core is sized from the synthesized netlist after the ABC buffers are removed. Flip-flops are counted at 49 um² each, their size before scan replacement, and the macros at their LEF outlines. The side of a square core at 53% starting utilization is rounded to the nearest multiple of 30.24 um, which is both a whole number of sites (0.48 um) and of rows (3.78 um), so the starting utilization lands within about a point of 53%. The floorplan check accepts 1.5 points either way.
+The core is sized from the synthesized netlist after the ABC buffers are removed. Flip-flops are counted at 49 um² each, their size before scan replacement, and the macros at their LEF outlines. ``initialize_floorplan`` puts the core's corner on whole sites across and whole rows up from the die's origin, and makes the core a whole number of rows high. A square core therefore steps by 30.24 um, which is both 63 sites (0.48 um) and 8 rows (3.78 um), and each step moves the utilization by about 2.4 points near 53%. The side is rounded to the nearest step, and the own check ``make check-utilization`` holds the result to the band of 52% to 54%.
 
-From the core edge outward, each side has the gap to the pads (70 um, rounded up to 73.12 um to keep the core on the site grid), the pads (180 um deep), and the bond pads and seal-ring offset of the platform (70 um and 70 um). The die side is rounded up to a whole micron, so that the pad rows take whole fillers.
+The die is held at its outline of 2087 um, whose pad rows of 1447 um carry the 18 pads of the north and east sides with the fillers that the supply pads need. The core is centred in it. The gap from the core to the pads must hold the core ring (5 um offset, two 10 um lines 5 um apart, so 30 um) and 10 um beyond it for the joins from the pad straps to the ring, so at least 40 um. The floorplan stage fails when the gap is smaller, and reports the gap on every side.
+
+The context stage and the per-lane select registers added registers after the RTL freeze. The core was kept at 1300.32 um, because the next step (1330.56 um) would put the utilization under the band, and the cell area was recovered instead. The memory BIST now compares the datapath's own read registers at the macro pins rather than copies of its own, which removed 352 flip-flops (17,248 um²).
 
 .. list-table::
    :header-rows: 1
@@ -65,15 +67,19 @@ From the core edge outward, each side has the gap to the pads (70 um, rounded up
    * - figure
      - value
    * - logic cells (without ABC buffers and ties)
-     - 13,878
+     - 13,816
+   * - flip-flops
+     - 3,477
    * - cell area, flops at 49 um²
-     - 263,565 um²
+     - 261,619 um²
    * - macro area
      - 633,854 um²
    * - core side
-     - 1300.32 um (53.1%)
+     - 1300.32 um (52.96%)
    * - die side
      - 2087 um
+   * - gap from core to pads
+     - 73.12 um (west, south) and 73.56 um (east, north)
    * - pad row (die side less two corners and two offsets)
      - 1447 um
 

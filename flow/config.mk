@@ -47,7 +47,13 @@ export DONT_BUFFER_PORTS = 1
 # Floorplan and placement
 export CORE_UTILIZATION_START = 53
 export FLOP_AREA_BEFORE_SCAN = 49.0
-export CORE_PAD_GAP = 70
+# Die held at the freeze outline (pad rows of 1447 um)
+export DIE_SIDE = 2087
+# Core ring, and room beyond it for the pad strap joins
+export CORE_RING_OFFSET = 5
+export CORE_RING_WIDTH = 10
+export CORE_RING_SPACING = 5
+export PAD_JOIN_CLEARANCE = 10
 export MACRO_HALO = 20
 export MACRO_CHANNEL_MIN = 40
 # Channel widths between macro edges, derived in Shapinsay-FGX floorplan, Macros
@@ -56,4 +62,4 @@ export TRANSMIT_CHANNEL = 200
 export RECEIVE_CHANNEL = 180
 export BUFFER_CHANNEL = 160
 export PLACE_DENSITY = 0.60
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.15

@@ -4,8 +4,11 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
+# Hold the routed repair to the sign-off limits, without the flow's tighter slew bound
 set ::clock_tree_built 1
-load_stage $results/5_2_route.odb
+load_views
+read_db $results/5_2_route.odb
+read_stage_sdc 0
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
@@ -131,14 +134,16 @@ proc drop_changed_wires {before} {
   return [list [llength $changed] [dict size $touched]]
 }
 
-# Resize on the extracted wires
-# Buffers added here took new wires that detoured through the routed channels, and the extracted
-# setup came out worse than before, so the repair only resizes cells and swaps pins. Hold repair
-# adds buffers only where hold fails.
+# Repair slew and capacitance, then resize on the extracted wires
+# Buffers that setup repair added here took new wires that detoured through the routed channels,
+# and the extracted setup came out worse than before, so the setup repair only resizes cells and
+# swaps pins. Buffers go in only where a slew or capacitance limit fails, and hold repair adds them
+# only where hold fails.
 set before [places]
 remove_fillers
 global_route -start_incremental
 set start [clock seconds]
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 puts "repair on the routed wires took [expr {[clock seconds] - $start}] s"

@@ -7,8 +7,11 @@ set design $::env(DESIGN_NAME)
 set failures {}
 set misses {}
 
+# Report against the sign-off limits, without the flow's tighter slew bound
 set ::clock_tree_built 1
-load_stage $results/5_3_eco.odb
+load_views
+read_db $results/5_3_eco.odb
+read_stage_sdc 0
 set block [ord::get_db_block]
 
 # Check the routed design

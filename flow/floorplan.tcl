@@ -11,7 +11,7 @@ load_views
 load_lefs
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
-read_stage_sdc
+read_stage_sdc 0 0
 
 # Classify the instances
 proc cell_kind {master} {
@@ -66,32 +66,48 @@ foreach {label value} [list \
 }
 
 # Size a square core at the starting utilization
-# Round the side to the nearest multiple of 30.24 um, which is a whole number of sites and rows,
-# so that the utilization lands within about a point of the target either way.
+# initialize_floorplan puts the core's corner on whole sites across and whole rows up from the die's
+# origin, and makes it whole rows high, so a square side steps by 30.24 um (63 sites, 8 rows).
 set site_width 0.48
 set row_height 3.78
-set grid 30.24
+set step 30.24
 set utilization [expr {$::env(CORE_UTILIZATION_START) / 100.0}]
-set core_side [expr {round(sqrt(($cell_area + $macro_area) / $utilization) / $grid) * $grid}]
+set side [expr {round(sqrt(($cell_area + $macro_area) / $utilization) / $step) * $step}]
+set core_width $side
+set core_height $side
 
-# Put the core's corner on the site grid and the die's edges on whole microns, so that the pad rows
-# take whole fillers
+# Centre the core in the die, its corner on the site and row grid
+# The die is held at the freeze outline, whose pad rows carry the 18 pads of the north and
+# east sides with their supply fillers.
 set pad_width 80.0
 set pad_depth 180.0
 set io_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
-set gap $::env(CORE_PAD_GAP)
-set margin [expr {ceil(($io_offset + $pad_depth + $gap) / $grid) * $grid}]
-set die_side [expr {ceil($core_side + 2 * $margin)}]
-set core_box [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
-initialize_floorplan -die_area [list 0 0 $die_side $die_side] -core_area $core_box -site $::env(PLACE_SITE)
+set die_side $::env(DIE_SIDE)
+set margin_x [expr {floor(($die_side - $core_width) / 2 / $site_width) * $site_width}]
+set margin_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
+set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set pad_row [expr {$die_side - 2 * ($io_offset + $pad_depth)}]
-puts [format "core %.2f um square, die %.2f um square, pad row %.2f um, utilization %.1f%%" $core_side $die_side \
-  $pad_row [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
-puts $report [format "%-50s %.2f" "core side, um" $core_side]
+
+# Keep room between the core and the pads for the core ring and the pad strap joins
+set ring_extent [expr {$::env(CORE_RING_OFFSET) + 2 * $::env(CORE_RING_WIDTH) + $::env(CORE_RING_SPACING)}]
+set gap_min [expr {$ring_extent + $::env(PAD_JOIN_CLEARANCE)}]
+set gaps [list [expr {$margin_x - $io_offset - $pad_depth}] [expr {$margin_y - $io_offset - $pad_depth}] \
+  [expr {$die_side - $margin_x - $core_width - $io_offset - $pad_depth}] \
+  [expr {$die_side - $margin_y - $core_height - $io_offset - $pad_depth}]]
+if {[tcl::mathfunc::min {*}$gaps] < $gap_min} {
+  utl::error FLW 22 [format "floorplan: the gap from the core to the pads is %.2f um, under the %.2f um that the ring and the strap joins need" \
+    [tcl::mathfunc::min {*}$gaps] $gap_min]
+}
+initialize_floorplan -die_area [list 0 0 $die_side $die_side] -core_area $core_box -site $::env(PLACE_SITE)
+puts [format "core %.2f by %.2f um, die %.2f um square, pad row %.2f um, utilization %.2f%%" $core_width $core_height \
+  $die_side $pad_row [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-50s %.2f" "core width, um" $core_width]
+puts $report [format "%-50s %.2f" "core height, um" $core_height]
 puts $report [format "%-50s %.2f" "die side, um" $die_side]
 puts $report [format "%-50s %.2f" "pad row, um" $pad_row]
-puts $report [format "%-50s %.2f %.2f" "gap from core to pads (south-west, north-east), um" [expr {$margin - $io_offset - $pad_depth}] [expr {$die_side - $margin - $core_side - $io_offset - $pad_depth}]]
-puts $report [format "%-50s %.2f" "starting utilization, %" [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
+puts $report [format "%-50s %.2f" "least gap for the ring and strap joins, um" $gap_min]
+puts $report [format "%-50s %.2f %.2f %.2f %.2f" "gap from core to pads (west, south, east, north), um" {*}$gaps]
+puts $report [format "%-50s %.2f" "starting utilization, %" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the routing tracks
 # Use the cells' own grid (0.48 um across, 0.42 um up) on Metal1 to Metal5, because the platform's tracks miss it.
@@ -289,12 +305,12 @@ proc check_row {label length side} {
   puts [format "%-48s %8.2f of %.2f um" $label $length $side]
   puts $::report [format "%-50s %.2f" "$label, um" $length]
 }
-check_row "east column (receive, buffers)" [expr {4 * $short + $receive_channel + $channel_min + $buffer_channel}] $core_side
-check_row "north row (transmit, buffers)" [expr {$transmit_west + 2 * $short + $transmit_channel + $channel_min + $long}] $core_side
-check_row "transmit column with its calendar" [expr {$long + $calendar_gap + $cal_short + $halo}] $core_side
-check_row "receive row with its calendar" [expr {$cal_short + $calendar_gap + $long + $halo}] $core_side
+check_row "east column (receive, buffers)" [expr {4 * $short + $receive_channel + $channel_min + $buffer_channel}] $core_height
+check_row "north row (transmit, buffers)" [expr {$transmit_west + 2 * $short + $transmit_channel + $channel_min + $long}] $core_width
+check_row "transmit column with its calendar" [expr {$long + $calendar_gap + $cal_short + $halo}] $core_height
+check_row "receive row with its calendar" [expr {$cal_short + $calendar_gap + $long + $halo}] $core_width
 check_row "calendar column (receive, transmit)" \
-  [expr {$short + $receive_channel / 2 + $cal_long / 2 + 2 * $halo + $cal_short + $calendar_gap + $long}] $core_side
+  [expr {$short + $receive_channel / 2 + $cal_long / 2 + 2 * $halo + $cal_short + $calendar_gap + $long}] $core_height
 
 # Snap to the placement grid, relative to the core's origin
 proc snap {value step} {
@@ -317,8 +333,8 @@ proc put_macro {inst orient x y} {
 }
 
 # Alignment buffers in the northeast corner, pin edges facing their channel
-set east_x [expr {$core_side - $long}]
-set abuf0_y [expr {$core_side - $short}]
+set east_x [expr {$core_width - $long}]
+set abuf0_y [expr {$core_height - $short}]
 set abuf1_y [snap [expr {$abuf0_y - $buffer_channel - $short}] $row_height]
 put_macro [macro u_abuf0 $two_port] R0 $east_x $abuf0_y
 put_macro [macro u_abuf1 $two_port] MX $east_x $abuf1_y
@@ -337,7 +353,7 @@ set rx_cal_y [snap [expr {$rx_channel_middle - $cal_long / 2}] $row_height]
 put_macro [macro u_rx_cal $one_port] R90 $rx_cal_x $rx_cal_y
 
 # Transmit contexts upright on the north edge, pin edges facing each other
-set tx_y [expr {$core_side - $long}]
+set tx_y [expr {$core_height - $long}]
 set tx_ctx0_x [snap $transmit_west $site_width]
 set tx_ctx1_x [snap [expr {$tx_ctx0_x + $short + $transmit_channel}] $site_width]
 put_macro [macro u_tx_ctx0 $two_port] R90 $tx_ctx0_x $tx_y

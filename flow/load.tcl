@@ -26,8 +26,14 @@ proc load_stage {odb} {
   read_stage_sdc
 }
 
-proc read_stage_sdc {} {
+proc read_stage_sdc {{repair 1} {keep 1}} {
   read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_func.sdc
+  if {$keep} {
+    keep_pad_nets
+  }
+  if {$repair} {
+    read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_repair.sdc
+  }
   # Read the fitted wire models of the slow and fast corners
   # A session of one corner has no scene of either name, so it keeps the kit's models.
   if {[llength [sta::scenes]] > 1} {
@@ -35,6 +41,16 @@ proc read_stage_sdc {} {
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
   }
+}
+
+# Keep the resizer off the signal nets from the pads to the chip's pins
+proc keep_pad_nets {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend names [$net getName] }
+  }
+  set_dont_touch [get_nets $names]
 }
 
 # Write a database and report where it went

@@ -11,6 +11,8 @@ load_views
 read_db $::env(REPAIR_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_$mode.sdc
+keep_pad_nets
+read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_repair.sdc
 source $::env(PROJECT_ROOT)/flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 1 -right 1

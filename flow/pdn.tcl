@@ -572,8 +572,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sizes from the drop estimate of Shapinsay-FGX floorplan, Power grid
-set ring_width 10.0
-set ring_spacing 5.0
+set ring_width $::env(CORE_RING_WIDTH)
+set ring_spacing $::env(CORE_RING_SPACING)
 set strap_width 4.0
 set strap_pitch 100.0
 set strap_offset 20.0
@@ -583,7 +583,7 @@ set strap_offset 20.0
 # for more than 50 um need that much (TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
-  -core_offsets 5.0 -connect_to_pads
+  -core_offsets $::env(CORE_RING_OFFSET) -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_core_ring

@@ -17,14 +17,126 @@ foreach line [split $sdc_log "\n"] {
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 1 -right 1
 
+# Find a spot just outside the macro edge that holds a pin, past the halo
+# The cells placed there are held during global placement, whose timing-driven passes keep the
+# buffers they add, and are legalized with the rest afterwards.
+proc beside_pin {iterm} {
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set out [expr {round(($::env(MACRO_HALO) + 2.0) * 1000)}]
+  set edges [list \
+    west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}] \
+    south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}]]
+  set nearest ""
+  foreach {edge distance} $edges {
+    if {$nearest eq "" || $distance < $best} { set nearest $edge; set best $distance }
+  }
+  switch $nearest {
+    west  { set x [expr {[$macro xMin] - $out}] }
+    east  { set x [expr {[$macro xMax] + $out}] }
+    south { set y [expr {[$macro yMin] - $out}] }
+    north { set y [expr {[$macro yMax] + $out}] }
+  }
+  return [list $x $y]
+}
+
+# Give every macro its own buffer on each BIST control net
+# One BIST register drives the same pin of all eight macros across the die, and the macro pins
+# allow 0.595 ns of slew at the slow corner. A buffer beside each macro's pins takes that macro's
+# share, and the resizer repairs the net from the register to the buffers.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set bist_buffers 0
+set pinned {}
+foreach inst [$block getInsts] {
+  if {![string match u_core.u_bist.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set q [$inst findITerm Q]
+  if {$q eq "NULL" || [set net [$q getNet]] eq "NULL"} continue
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![[$load getMaster] isBlock]} continue
+    dict lappend groups [$load getName] $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  dict for {macro pins} $groups {
+    set name "bist_buffer_$bist_buffers"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[beside_pin [lindex $pins [expr {[llength $pins] / 2}]]]
+    $buffer setPlacementStatus FIRM
+    lappend pinned $buffer
+    incr bist_buffers
+  }
+}
+puts "placed $bist_buffers BIST control buffers at their macros"
+
+# Move each macro read register beside its pin
+# The read data pins allow 64 fF and the macro's clock-to-output leaves under a nanosecond for the
+# wire, so each data bit's one register, which the datapath and the BIST share, sits at its pin.
+set moved_reads 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+    if {[llength $loads] != 1} {
+      utl::error FLW 32 "place: [$inst getName]/[[$iterm getMTerm] getName] has [llength $loads] loads, not one register"
+    }
+    set register [[lindex $loads 0] getInst]
+    if {![[$register getMaster] isSequential]} {
+      utl::error FLW 33 "place: [$inst getName]/[[$iterm getMTerm] getName] drives [$register getName], which is no register"
+    }
+    $register setLocation {*}[beside_pin $iterm]
+    $register setPlacementStatus FIRM
+    lappend pinned $register
+    incr moved_reads
+  }
+}
+puts "moved $moved_reads macro read registers to their pins"
+
 # Global placement, timing and routability driven
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1 -force_center_initial_place
 puts "global placement took [expr {[clock seconds] - $start}] s"
 
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
+
 # Stitch the scan chains by location
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Move each scan output mux and its gate beside the tx_data pad that they drive
+# In shift mode the gate drives the pad's net, which the functional repair sees as a constant.
+set core [$block getCoreArea]
+set inset [expr {round(5.0 * 1000)}]
+set moved_muxes 0
+for {set number 0} {$number < 16} {incr number} {
+  set pad_pin [pad_iterm tx_data_$number c2p]
+  set mux [$block findInst "u_core.u_scan_out.g_bit\\\[$number\\\].u_mux"]
+  set gate [$block findInst scan_out_gate_$number]
+  if {$mux eq "NULL" || $gate eq "NULL"} {
+    utl::error FLW 31 "place: tx_data\[$number\] has no scan output mux and gate"
+  }
+  set box [$pad_pin getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $mux setLocation $x $y
+  $gate setLocation $x $y
+  [[driver_of [$pad_pin getNet]] getInst] setLocation $x $y
+  incr moved_muxes
+}
+puts "moved $moved_muxes scan output muxes to their pads"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -56,6 +168,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "moved $moved_ties tie cells to their macro pins"
+
 
 # Legalize, then repair setup as the ORFS placement step does
 detailed_placement

@@ -160,9 +160,10 @@ dict for {domain numbers} $chain_plan {
     }
 
     # Send the tail to tx_data through the output mux
-    set mux [[driver_of [[pad_iterm tx_data_$number c2p] getNet]] getInst]
-    if {[[$mux getMaster] getName] ne "sg13g2_mux2_1"} {
-      utl::error FLW 75 "scan: tx_data\[$number\] is not driven by a scan output mux"
+    # Find the mux by name, because timing-driven placement may have buffered or resized it
+    set mux [$block findInst "u_core.u_scan_out.g_bit\\\[$number\\\].u_mux"]
+    if {$mux eq "NULL" || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
+      utl::error FLW 75 "scan: tx_data\[$number\] has no scan output mux"
     }
     set a1 [$mux findITerm A1]
     $a1 disconnect

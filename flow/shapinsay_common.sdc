@@ -5,7 +5,6 @@ if {![info exists shapinsay_mode]} {
   error "shapinsay_common.sdc: set shapinsay_mode (func, shift or bist) before sourcing it"
 }
 set shift_mode [expr {$shapinsay_mode eq "shift"}]
-source /opt/signoff/sdc.tcl
 
 set core_period [expr {$shift_mode ? 40.0 : 7.142}]
 set line_period [expr {$shift_mode ? 40.0 : 10.0}]
