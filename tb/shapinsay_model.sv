@@ -741,6 +741,8 @@ package shapinsay_model_pkg;
       if (a == 'h0001) begin
         previous = control;
         control = data[3:0];
+        // The datapath reset bit holds at 0 in BIST mode
+        if (bist) control[2] = 1'b0;
         if (control[2] && !previous[2]) begin
           datapath_clear();
           dp_reset = 1;

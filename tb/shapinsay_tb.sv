@@ -154,41 +154,91 @@ module shapinsay_tb;
     if ($realtime - rst_rise < 150.0) #(150.0 - ($realtime - rst_rise));
   endtask
 
+  // Host transactions, handed to the SPI process below
+  // The host tasks must be called from one process at a time, because only one request is held.
+  bit spi_is_read;
+  logic [14:0] spi_addr;
+  logic [31:0] spi_wdata;
+  int spi_edges;
+  realtime spi_cs_after;
+  bit spi_raw;
+  bit spi_checked;
+  logic [31:0] spi_rdata;
+  int spi_asked = 0;
+  int spi_served = 0;
+
+  task automatic spi_transfer(bit read, logic [14:0] addr, logic [31:0] wdata, int edges, realtime cs_after,
+                              bit raw, bit check, output logic [31:0] rdata);
+    spi_is_read = read;
+    spi_addr = addr;
+    spi_wdata = wdata;
+    spi_edges = edges;
+    spi_cs_after = cs_after;
+    spi_raw = raw;
+    spi_checked = check;
+    spi_asked++;
+    wait (spi_served == spi_asked);
+    rdata = spi_rdata;
+  endtask
+
   // Host write; the model takes it unless a reset overlapped the frame
   task automatic spi_write(logic [14:0] addr, logic [31:0] data, realtime cs_after = 25.0);
     logic [31:0] unused;
-    logic [3:0] previous;
-    int resets;
-    after_reset_gap();
-    resets = rst_count;
-
-    // The chip can act on a reset bit before the frame ends, so the checker is told first.
-    // A datapath reset in the same write decides the transmit output.
-    if (addr == 15'h0001 && data[3] && !model.control[3]) line.line_reset_enter();
-    if (addr == 15'h0001 && data[2] && !model.control[2]) line.reset_enter(3500.0);
-    host.frame(0, addr, data, 48, cs_after, unused);
-    if (resets != rst_count || rst_n !== 1'b1) return;
-    previous = model.control;
-    model.reg_write(addr, data);
-    if (addr == 15'h0001) control_effects(previous, data[3:0]);
+    spi_transfer(0, addr, data, 48, cs_after, 0, 0, unused);
   endtask
 
   // Host read, checked against the model over the frame
   task automatic spi_read(logic [14:0] addr, output logic [31:0] data, input bit check = 1);
-    int resets;
-    logic [31:0] expected;
-    after_reset_gap();
-    resets = rst_count;
-    host.frame(1, addr, 32'h0, 56, 25.0, data);
-    if (!check) return;
-    if (resets != rst_count) begin
-      if (data !== 32'h0) fail($sformatf("read of %h across a reset returned %h", addr, data));
-      return;
-    end
-    reads_checked++;
-    if (!model.read_ok(addr, data, host.edge_time[16] - 1000.0, host.edge_time[24] + 1000.0, expected))
-      fail($sformatf("read of %h returned %h, expected %h", addr, data, expected));
+    spi_transfer(1, addr, 32'h0, 56, 25.0, 0, check, data);
   endtask
+
+  // Frame of any length, with no reset gap and no model update
+  task automatic spi_frame(bit read, logic [14:0] addr, logic [31:0] wdata, int edges, output logic [31:0] data);
+    spi_transfer(read, addr, wdata, edges, 25.0, 1, 0, data);
+  endtask
+
+  // Run every host transaction in this one process
+  // The frame and the model updates are written here once, because Verilator copies a timed task
+  // into each of its 500 or so calls. The pins are still driven by an ordinary process, so their
+  // changes are scheduled like those of any other process.
+  initial begin
+    int resets;
+    logic [3:0] previous;
+    logic [31:0] expected;
+    forever begin
+      wait (spi_served != spi_asked);
+      if (!spi_raw) after_reset_gap();
+      resets = rst_count;
+
+      // The chip can act on a reset bit before the frame ends, so the checker is told first.
+      // A datapath reset in the same write decides the transmit output.
+      if (!spi_raw && !spi_is_read && spi_addr == 15'h0001) begin
+        if (spi_wdata[3] && !model.control[3]) line.line_reset_enter();
+        if (spi_wdata[2] && !model.control[2]) line.reset_enter(3500.0);
+      end
+      host.frame(spi_is_read, spi_addr, spi_wdata, spi_edges, spi_cs_after, spi_rdata);
+
+      // Update the model after a write
+      if (!spi_raw && !spi_is_read && resets == rst_count && rst_n === 1'b1) begin
+        previous = model.control;
+        model.reg_write(spi_addr, spi_wdata);
+        if (spi_addr == 15'h0001) control_effects(previous, spi_wdata[3:0]);
+      end
+
+      // Check a read
+      if (!spi_raw && spi_is_read && spi_checked) begin
+        if (resets != rst_count) begin
+          if (spi_rdata !== 32'h0) fail($sformatf("read of %h across a reset returned %h", spi_addr, spi_rdata));
+        end else begin
+          reads_checked++;
+          if (!model.read_ok(spi_addr, spi_rdata, host.edge_time[16] - 1000.0, host.edge_time[24] + 1000.0,
+                             expected))
+            fail($sformatf("read of %h returned %h, expected %h", spi_addr, spi_rdata, expected));
+        end
+      end
+      spi_served++;
+    end
+  end
 
   task automatic spi_check(logic [14:0] addr);
     logic [31:0] data;
@@ -239,23 +289,27 @@ module shapinsay_tb;
   endtask
 
   // Random host reads that follow traffic
-  task automatic random_read();
+  function automatic logic [14:0] random_address();
     int pick;
     int index;
     pick = $urandom_range(0, 9);
     index = $urandom_range(0, 255);
     case (pick)
-      0: spi_check(15'h0002);
-      1: spi_check(15'h0003);
-      2: spi_check(15'h0004);
-      3: spi_check(15'h1000 + 15'(index));
-      4: spi_check(15'h1100 + 15'(index));
-      5: spi_check(15'h2000 + 15'(index));
-      6: spi_check(15'h2100 + 15'(index));
-      7: spi_check(15'h2400 + 15'(index));
-      8: spi_check(15'h2500 + 15'(index));
-      default: spi_check(15'h0010 + 15'($urandom_range(0, 15)));
+      0: return 15'h0002;
+      1: return 15'h0003;
+      2: return 15'h0004;
+      3: return 15'h1000 + 15'(index);
+      4: return 15'h1100 + 15'(index);
+      5: return 15'h2000 + 15'(index);
+      6: return 15'h2100 + 15'(index);
+      7: return 15'h2400 + 15'(index);
+      8: return 15'h2500 + 15'(index);
+      default: return 15'h0010 + 15'($urandom_range(0, 15));
     endcase
+  endfunction
+
+  task automatic random_read();
+    spi_check(random_address());
   endtask
 
   // Power-up with every calendar entry written
@@ -901,9 +955,9 @@ module shapinsay_tb;
 
     // Chip select raised mid-frame resets only the SPI front end
     $display("%0t ns: spi_cs_n in mid-frame", $realtime);
-    host.frame(0, 15'h0006, 32'hDEADBEEF, 30, 25.0, data);
+    spi_frame(0, 15'h0006, 32'hDEADBEEF, 30, data);
     spi_check(15'h0006);
-    host.frame(1, 15'h0000, 32'h0, 20, 25.0, data);
+    spi_frame(1, 15'h0000, 32'h0, 20, data);
     spi_check(15'h0000);
 
     // rst_n in mid-traffic at a random phase, then an SPI frame in the first cycle after it
@@ -912,7 +966,7 @@ module shapinsay_tb;
     #($urandom_range(0, 1000) / 100.0);
     chip_reset(40.0);
     host.last_rise = -1000.0;
-    host.frame(0, 15'h0006, 32'h0000ABCD, 48, 25.0, data);
+    spi_frame(0, 15'h0006, 32'h0000ABCD, 48, data);
     spi_read(15'h0006, data, 0);
     if (data !== 32'h0 && data !== 32'h0000ABCD) fail($sformatf("SCRATCH %h after an early frame", data));
     model.scratch = data;
@@ -933,7 +987,7 @@ module shapinsay_tb;
     fork
       begin
         host.stop_at_edge = 30;
-        host.frame(0, 15'h0006, 32'h5555AAAA, 48, 25.0, data);
+        spi_frame(0, 15'h0006, 32'h5555AAAA, 48, data);
         host.stop_at_edge = 0;
       end
       begin
@@ -967,7 +1021,7 @@ module shapinsay_tb;
                                output logic [31:0] data);
     host.stop_at_edge = edge_number;
     fork
-      host.frame(read, addr, wdata, read ? 56 : 48, 25.0, data);
+      spi_frame(read, addr, wdata, read ? 56 : 48, data);
       begin
         @(host.at_stop_edge);
         #(10.0 + 3.0 * (edge_number % 5));
@@ -1029,10 +1083,10 @@ module shapinsay_tb;
 
     // Frames cut before edge 48 or edge 16 have no effect
     for (int e = 16; e < 48; e += 7) begin
-      host.frame(0, 15'h0006, 32'hBAD00000 | e, e, 25.0, data);
+      spi_frame(0, 15'h0006, 32'hBAD00000 | e, e, data);
       spi_check(15'h0006);
     end
-    host.frame(1, 15'h0001, 32'h0, 12, 25.0, data);
+    spi_frame(1, 15'h0001, 32'h0, 12, data);
     spi_check(15'h0001);
 
     // First write after a reset that followed an odd number of frames
@@ -1106,6 +1160,10 @@ module shapinsay_tb;
     spi_check(15'h1010);
     spi_write(15'h1010, 32'h0CD);
     spi_check(15'h2000);
+    // Request a datapath reset, which BIST mode ignores
+    spi_write(15'h0001, 32'h4);
+    spi_check(15'h0001);
+    spi_write(15'h0001, 32'h0);
     started = $realtime;
     data = 0;
     while (!data[16] && $realtime - started < 400000.0) spi_read(15'h0005, data, 0);
