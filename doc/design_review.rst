@@ -148,6 +148,66 @@ The register stage ahead of the context loop, added after the RTL freeze (*RTL f
      - Keep the distance 1 and 4 copies as test cases, and reword.
      - reworded; ``tests/cases/forward_distance`` fails copies with the distance 1 or the distance 4 forwarding removed
 
+Early match and shared read registers
+-------------------------------------
+
+The change after release 1.0 (*RTL freeze*, Early match and shared read registers after the freeze) was reviewed twice in the same way, each time by a reader with no part in it, given the requirements, the changed specification and the change. The first reading covered the early forward match, the per-lane select and the alarm address copy, together with per-macro copies of the BIST controls that were later withdrawn in favour of buffers placed at the macros. The second covered the BIST's use of the datapath's read registers and the final alarm copy. Both readers proved the voter equal to the previous one at every output for vote depths 3, 5 and 7 with Yosys, and the second ran the old and new chips side by side through all twelve bench runs and 79 BIST runs with faults planted in every macro, with no mismatch outside the case E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+   * - D1
+     - The forward-distance copies stop on the new equivalence assertions before the bench prints its verdict, so the test fails.
+     - medium
+     - Build the copies without the RTL's assertions, so that the bench's own compare must catch them.
+     - fixed; the three copies fail the forward run again
+   * - D2
+     - Synthesis merges the alarm copy of the write-back address with ``b_addr``, so the netlist has one register.
+     - low
+     - Keep the two apart.
+     - fixed; the copy now loads on hits only, which synthesis cannot merge, and an assertion holds it to ``b_addr`` while ``alarm_set`` is high
+   * - D3
+     - Two of the per-macro BIST control copies merge with the read checker's registers.
+     - low
+     - Keep them apart.
+     - withdrawn with the copies; placement now gives each macro its own buffers on the BIST control nets
+   * - E1
+     - A datapath reset requested through ``CONTROL`` during BIST clears the registers that the BIST compares, and a macro with a port B bit stuck at 1 then reads as good.
+     - medium
+     - Ignore the request in BIST mode.
+     - fixed; ``DATAPATH_RESET`` ignores writes of 1 in BIST mode, in the RTL, the reference model and the interface document
+   * - E2
+     - The specification's caveat on the datapath reset was incomplete, and the interface and integration documents did not state it.
+     - low
+     - State the rule in the ``CONTROL`` row and the BIST procedure.
+     - fixed with E1
+   * - E3
+     - The BIST read path now launches at each macro's BIST clock and is captured in core clock registers, but the macro Liberty has no arc from the BIST clock to the read data, so STA does not time it. The gate-level BIST record was of the old RTL.
+     - medium
+     - Run the gate-level BIST again on the new final netlist.
+     - the gate-level BIST is run on the release netlist (*Release 1.1*); the untimed arc stays a limitation of the macro views
+   * - E4
+     - About 400 BIST compare bits now follow the datapath in functional mode and add to its power.
+     - low
+     - Measure it on the next layout.
+     - measured in the power figures of *Release 1.1*
+   * - E5
+     - The BIST clock domain drops from 465 to 113 flip-flops but keeps two scan chains, so the core clock chains are about 8% longer.
+     - low
+     - Rebalance the chains.
+     - open; the shift mode constraints name each chain by its pins, so the plan was left as it is
+   * - E6
+     - Port B of the two-port macros is read only with zeros, so a port B read data bit stuck at 0 is never found. This is older than the change.
+     - low
+     - Add a port B read of ones, or state the limit.
+     - stated in the specification
+
 Status of the covering checks
 -----------------------------
 

@@ -136,7 +136,7 @@ Addresses are word addresses, and every register is 32 bits. Bits that the table
    * - ``0x0001``
      - ``CONTROL``
      - RW
-     - bit 0 ``RX_ENABLE``, bit 1 ``TX_ENABLE``, bit 2 ``DATAPATH_RESET``, bit 3 ``LINE_RESET``; resets to 0
+     - bit 0 ``RX_ENABLE``, bit 1 ``TX_ENABLE``, bit 2 ``DATAPATH_RESET`` (held at 0 in BIST mode), bit 3 ``LINE_RESET``; resets to 0
    * - ``0x0002``
      - ``STATUS``
      - RO
@@ -260,7 +260,7 @@ Test modes
      - 0
      - 1
 
-``bist_mode`` is sampled while ``rst_n`` is low and takes effect when the reset ends. ``scan_mode`` must change only while ``rst_n`` is low. In BIST mode the BIST sequencer runs a March C- test on all eight macros after the reset ends and reports in ``BIST_STATUS``. The datapath is held, the receive side drops words and the transmit side sends ``16'h0000``. Leaving BIST mode takes another ``rst_n`` pulse with ``bist_mode`` low, after which the calendars and contexts must be written again.
+``bist_mode`` is sampled while ``rst_n`` is low and takes effect when the reset ends. ``scan_mode`` must change only while ``rst_n`` is low. In BIST mode the BIST sequencer runs a March C- test on all eight macros after the reset ends and reports in ``BIST_STATUS``. The datapath is held, the receive side drops words and the transmit side sends ``16'h0000``. ``CONTROL.DATAPATH_RESET`` ignores writes of 1 in BIST mode, because the BIST compares the datapath's registers at the macro read pins, which a datapath reset would clear. Leaving BIST mode takes another ``rst_n`` pulse with ``bist_mode`` low, after which the calendars and contexts must be written again.
 
 In scan mode every synchronized reset follows ``rst_n`` directly, the clock gates are open, ``rx_data[15:0]`` are scan inputs and ``tx_data[15:0]`` are scan outputs. The SPI front end is then reset by ``rst_n`` alone and not by ``spi_cs_n``, so it takes one frame after each ``rst_n`` pulse.
 

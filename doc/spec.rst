@@ -221,7 +221,7 @@ Each FIFO holds 16 words of 17 bits (the word and its frame marker) with Gray-co
 Memory BIST
 -----------
 
-The BIST sequencer runs March C- on every macro through its BIST ports: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words. On a two-port macro port A runs the test, and a last up (r0) element reads through port B. All eight macros run side by side. A macro's done bit is set when its test has ended, and its fail bit when any read differed. The BIST compares the read data in the registers that the datapath places at each macro's read pins, so every read data pin has exactly one load. Only port A of the alignment buffers, which the datapath never reads, has BIST capture registers of its own. Because the datapath reset clears those registers, a datapath reset requested through ``CONTROL`` during BIST makes the result invalid, and it must not be requested then.
+The BIST sequencer runs March C- on every macro through its BIST ports: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words. On a two-port macro port A runs the test, and a last up (r0) element reads through port B. All eight macros run side by side. A macro's done bit is set when its test has ended, and its fail bit when any read differed. The BIST compares the read data in the registers that the datapath places at each macro's read pins (``s4_mac`` and ``b_cap`` of each voter, the calendar registers and the transmit buffer registers), so every read data pin has exactly one load. Only port A of the alignment buffers, which the datapath never reads, has BIST capture registers of its own. A datapath reset would clear the datapath's registers and could make a faulty macro read as good, so in BIST mode ``CONTROL.DATAPATH_RESET`` ignores writes of 1 and reads 0. Port B of the two-port macros is read only in the last up (r0) element, so a port B read data bit stuck at 0 is not detected.
 
 The macros' ``BIST_EN`` pins follow the sampled ``bist_mode``, which changes only in reset, while every enable of the macro is low. The BIST clock is gated off outside BIST mode.
 

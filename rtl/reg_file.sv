@@ -230,7 +230,9 @@ module reg_file #(
       if (req_addr[5:0] == 6'h01) begin
         rx_enable <= req_wdata[0];
         tx_enable <= req_wdata[1];
-        datapath_reset <= req_wdata[2];
+        // Hold the datapath out of reset during BIST, whose compares read the datapath's
+        // registers at the macro pins
+        datapath_reset <= req_wdata[2] & ~bist_mode;
         line_reset <= req_wdata[3];
       end
       if (req_addr[5:0] == 6'h06) begin
