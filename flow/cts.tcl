@@ -461,8 +461,18 @@ foreach net [$block getNets] {
     if {abs($x - $dx) + abs($y - $dy) > $sink_reach} { lappend far $iterm }
   }
   if {![llength $far]} continue
-  set groups [expr {([llength $far] + 3) / 4}]
-  lassign [group_points [lmap iterm $far {iterm_xy $iterm}] $groups] centres members
+  # Take more groups until every sink lies within the reach of its group's buffer
+  set points [lmap iterm $far {iterm_xy $iterm}]
+  for {set groups [expr {([llength $far] + 3) / 4}]} {$groups <= [llength $far]} {incr groups} {
+    lassign [group_points $points $groups] centres members
+    set spread 0
+    foreach point $points member $members {
+      lassign $point x y
+      lassign [lindex $centres $member] cx cy
+      set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$spread <= $sink_reach} break
+  }
   for {set k 0} {$k < $groups} {incr k} {
     set loads {}
     foreach iterm $far member $members {

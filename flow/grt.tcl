@@ -84,6 +84,8 @@ set summary [report_slacks "at global route"]
 # macros' tighter input limits at the typical corner come after.
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
+# Repair once more, because the fanout repair can leave its own new buffer over the slew limit
+repair_design -slew_margin 10 -cap_margin 10
 proc instance_count {} {
   return [llength [[ord::get_db_block] getInsts]]
 }

@@ -45,6 +45,8 @@ set summary [report_slacks "after antenna repair"]
 set before [instance_count]
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
+# Repair once more, because the fanout repair can leave its own new buffer over the slew limit
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 global_route -start_incremental

@@ -51,7 +51,21 @@ set before [llength [[ord::get_db_block] getInsts]]
 # estimates to extraction in the first route.
 set margin [expr {$mode eq "shift" ? 0.8 : $::env(SETUP_SLACK_MARGIN)}]
 repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+set names [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]]
 repair_timing -hold -hold_margin 0.03 -verbose
+
+# Keep this mode's hold cells as they are
+# The functional repairs after the tree see a test-mode hold cell only as a slow driver, and one
+# of them resized a shift-mode delay cell on a scan input into a buffer, which lost 0.33 ns of
+# shift hold at sign-off.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact -sorted $names [$inst getName]] < 0} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "$mode: $held hold cells kept from later repairs"
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 detailed_placement
 check_placement -verbose -report_file_name $reports/4_cts_${mode}_check.rpt

@@ -42,10 +42,11 @@ proc beside_pin {iterm} {
   return [list $x $y]
 }
 
-# Give every macro its own buffer on each BIST control net
+# Give every macro its own buffers on each BIST control net
 # One BIST register drives the same pin of all eight macros across the die, and the macro pins
-# allow 0.595 ns of slew at the slow corner. A buffer beside each macro's pins takes that macro's
-# share, and the resizer repairs the net from the register to the buffers.
+# allow 0.595 ns of slew at the slow corner. A buffer beside each run of up to eight neighbouring
+# pins of one macro (the fanout limit) takes that share, and the resizer repairs the net from the
+# register to the buffers.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set bist_buffers 0
@@ -61,7 +62,18 @@ foreach inst [$block getInsts] {
     dict lappend groups [$load getName] $iterm
   }
   if {[dict size $groups] < 2} continue
+  set chunks {}
   dict for {macro pins} $groups {
+    set along [lmap pin $pins {
+      set box [$pin getBBox]
+      list $pin [expr {[$box xMin] + [$box yMin]}]
+    }]
+    set pins [lmap item [lsort -integer -index 1 $along] {lindex $item 0}]
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      lappend chunks [lrange $pins $first [expr {$first + 7}]]
+    }
+  }
+  foreach pins $chunks {
     set name "bist_buffer_$bist_buffers"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -169,6 +181,52 @@ foreach inst [$block getInsts] {
 }
 puts "moved $moved_ties tie cells to their macro pins"
 
+
+# Buffer the macro input pins whose driver lies far away
+# The macro inputs allow 0.595 ns of slew at the slow corner, and the extraction of the first
+# layout of this flow found pins 300 to 500 um from their drivers that global routing had seen
+# under the limit. Each macro's pins on such a net get a buffer beside them, up to eight a buffer.
+set far [expr {round(100.0 * 1000)}]
+set pin_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} continue
+  set driver ""
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]
+              && ![string match *CLK* [[$iterm getMTerm] getName]]} {
+      dict lappend groups [[$iterm getInst] getName] $iterm
+    }
+  }
+  if {$driver eq "" || ![dict size $groups] || [[[$driver getInst] getMaster] isBlock]} continue
+  set source [$driver getBBox]
+  dict for {macro pins} $groups {
+    set near 0
+    foreach pin $pins {
+      set box [$pin getBBox]
+      if {abs([$box xMin] - [$source xMin]) + abs([$box yMin] - [$source yMin]) <= $far} { set near 1 }
+    }
+    if {$near} continue
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      set chunk [lrange $pins $first [expr {$first + 7}]]
+      set name "pin_buffer_$pin_buffers"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      foreach pin $chunk {
+        $pin disconnect
+        $pin connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation {*}[beside_pin [lindex $chunk [expr {[llength $chunk] / 2}]]]
+      $buffer setPlacementStatus PLACED
+      incr pin_buffers
+    }
+  }
+}
+puts "placed $pin_buffers buffers beside far macro input pins"
 
 # Legalize, then repair setup as the ORFS placement step does
 detailed_placement
