@@ -219,7 +219,10 @@ set after_hold [lindex [regexp -inline {hold wns (\S+)} [lindex $after 1]] 1]
 set file [open $reports/5_3_eco.rpt a]
 foreach line $after { puts $file $line }
 if {$after_setup < $before_setup || $after_hold < 0} {
+  # Date the copy now, because file copy keeps the routed database's older time and make would
+  # then run this stage again at every call
   file copy -force $results/5_2_route.odb $results/5_3_eco.odb
+  file mtime $results/5_3_eco.odb [clock seconds]
   puts $file "the repair made setup $after_setup ns against $before_setup ns before it, so 5_3_eco.odb is the routed database unchanged"
   puts "eco: kept the routed database, since the repair gave setup $after_setup ns against $before_setup ns"
 }
