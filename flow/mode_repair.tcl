@@ -58,18 +58,22 @@ repair_timing -hold -hold_margin 0.03 -verbose
 # The functional repairs after the tree see a test-mode hold cell only as a slow driver, and one
 # of them resized a shift-mode delay cell on a scan input into a buffer, which lost 0.33 ns of
 # shift hold at sign-off.
-set held 0
+set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[lsearch -exact -sorted $names [$inst getName]] < 0} {
     $inst setDoNotTouch 1
-    incr held
+    lappend held $inst
   }
 }
-puts "$mode: $held hold cells kept from later repairs"
+puts "$mode: [llength $held] hold cells kept from later repairs"
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 detailed_placement
 check_placement -verbose -report_file_name $reports/4_cts_${mode}_check.rpt
+
+# Put the kept hold cells on the supplies too, which global_connect skips on a dont_touch cell
+foreach inst $held { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
 estimate_parasitics -placement
 set summary [concat $summary [report_slacks "after repair"]]
 lappend summary "$mode cells added by repair: $added"
