@@ -211,7 +211,7 @@ The change after release 1.0 (*RTL freeze*, Early match and shared read register
 Status of the covering checks
 -----------------------------
 
-The status below is that of release 1.0 (commit ``45c9692``, run record *Release 1.0*) unless a row says otherwise.
+The status below is that of release 1.1 (commit ``d8eb21a``, run record *Release 1.1*) unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -224,25 +224,25 @@ The status below is that of release 1.0 (commit ``45c9692``, run record *Release
      - pass on the RTL and, in the gate-level check, on the synthesized and final netlists from random and all-ones starts; the planted stall fails the saturation run
    * - R2, R5
      - ``vote`` and ``forward`` runs (distances 1 to 5 in both directions), the R2 assertion with the exact-latency assertion beside it, ``tests/cases/r2_write_back_bound`` and ``tests/cases/forward_distance``
-     - pass; the six-cycle copies and the copies with the distance 1 or 4 forwarding removed fail (tests added after the release commit, run on the RTL)
+     - pass; the six-cycle copies and the copies with the distance 1 or 4 forwarding removed fail (run on the RTL of this release)
    * - R7
-     - ``bist`` run, the enable assertion, and the memory BIST on the final netlist (``make bist-gatesim``)
-     - pass; a stuck data bit planted in one macro fails it and names that macro
+     - ``bist`` run (now with a datapath reset requested during BIST), the enable assertion, and the memory BIST on the final netlist (``make bist-gatesim``)
+     - pass; a stuck data bit planted in one macro of the release netlist fails it and names that macro
    * - R8
      - ``resets`` run and the FIFO proof (``make formal``)
-     - pass; the proof now decides by k-induction in about 12 s
+     - pass; the proof decides by k-induction in about 14 s
    * - R10
      - placement in CI and the floorplan check
      - pass
    * - R11
      - hold at slow and fast in every mode
-     - pass, +0.008 ns worst (shift mode, fast corner)
+     - pass, +0.043 ns worst (fast corner)
    * - R12
      - output hold at slow and fast, and the electrical check
-     - output hold passes; the electrical check stays open on pins inside the core
+     - pass
    * - R13
      - the insertion and skew script at slow and fast on the final layout
-     - pass: 3.008 ns and 0.596 ns at slow
+     - pass: 2.713 ns and 0.446 ns at slow
    * - C1
      - timing of the context stage on the layout
-     - open: setup misses by 0.030 ns at two endpoints of the transmit S4 select
+     - pass: setup +0.312 ns at slow, in the transmit loop; the receive loop +0.538 ns, and no S4 path among the five worst

@@ -61,21 +61,23 @@ The die is held at its outline of 2087 um, whose pad rows of 1447 um carry the 1
 
 The context stage and the per-lane select registers added registers after the RTL freeze. The core was kept at 1300.32 um, because the next step (1330.56 um) would put the utilization under the band, and the cell area was recovered instead. The memory BIST now compares the datapath's own read registers at the macro pins rather than copies of its own, which removed 352 flip-flops (17,248 um²).
 
+The figures below are those of release 1.1 (*Release 1.1*).
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
    * - logic cells (without ABC buffers and ties)
-     - 13,816
+     - 13,782
    * - flip-flops
-     - 3,477
+     - 3,493
    * - cell area, flops at 49 um²
-     - 261,619 um²
+     - 262,307 um²
    * - macro area
      - 633,854 um²
    * - core side
-     - 1300.32 um (52.96%)
+     - 1300.32 um (53.00%)
    * - die side
      - 2087 um
    * - gap from core to pads
@@ -251,18 +253,20 @@ Shift mode (``flow/shapinsay_shift.sdc``) times each scan pin against its chain'
 Clock tree, routing and finishing
 ---------------------------------
 
-Before legalization the placement moves every tie cell that holds a macro pin beside that pin, because global placement leaves ties hundreds of microns away and their nets then crowd the macros' pin faces.
+Before global placement, each macro gets its own buffers on the BIST control nets, one for each run of up to eight neighbouring pins (the kit's fanout limit), and every macro read register is moved beside its read pin. These cells are held in place while global placement runs, because its timing-driven passes keep the buffers that they add, and they are legalized with the rest afterwards. After scan stitching, each scan output multiplexer, its scan gate and any buffer ahead of the pad are moved to the core edge at their ``tx_data`` pad, because in shift mode the gate drives the pad's net, which the functional repairs see as a constant. After the design repair, every macro input pin whose net's driver lies more than 100 um away gets a buffer beside it, up to eight pins a buffer, and every tie cell that holds a macro pin is moved beside that pin, because global placement leaves ties hundreds of microns away and their nets then crowd the macros' pin faces.
 
-The clock tree stage builds the core clock's trunk from the pad to a hub and from the hub to eight taps, each branch with the same number of ``sg13g2_buf_16`` stages. The BIST clock gate sits beside the hub and drives one buffer beside it, and that buffer a trunk of its own to four taps among its registers and the macros' BIST clock pins, so that the gated branches count as many stages as the main ones. Once the trees are built, buffers go in at every tap of the side whose mean arrival at the slow corner is earlier, one a round, until the two means agree within half a stage (about 65 ps), because the gate's own delay and the smaller gated trees otherwise leave the BIST registers late. The macros' clock pins are hung on the nearest leaf with room, and every register or macro clock pin more than 120 um from its net's driver gets a buffer of its own among its neighbours, which keeps long leaf nets from breaking the clock slew limit. Any clock net with more than 8 loads is split into groups of 8, and each transmit output is delayed by one ``sg13g2_dlygate4sd3_1``. The stage then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes.
+Every repair stage holds data transitions to 0.75 ns, about a tenth of the core period, through the flow's own constraints (``flow/shapinsay_repair.sdc``), well under the Liberty's 2.5 ns. Without that bound one ``nand4_1`` drove a word-wide select at 2.24 ns and the datapath reset reached its registers at 1.37 ns. The sign-off modes keep the Liberty limits, because the bond pad pins that face the board's 10 pF cannot meet the bound. The nets from the pads to the chip's pins are kept out of every repair.
 
-Global routing repairs with 10% of each slew and capacitance limit in hand, 0.1 ns of setup margin and 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. Legalizing the antenna diodes moves cells and reroutes their nets, so the repair runs once more after the diodes, and the diodes of what it adds follow. Detailed routing runs up to four antenna rounds.
+The clock tree stage builds the core clock's trunk from the pad to a hub and from the hub to eight taps, each branch with the same number of ``sg13g2_buf_16`` stages. The BIST clock gate sits beside the hub and drives one buffer beside it, and that buffer a trunk of its own to four taps among its registers and the macros' BIST clock pins, so that the gated branches count as many stages as the main ones. Once the trees are built, buffers go in at every tap of the side whose mean arrival at the slow corner is earlier, one a round, until the two means agree within half a stage (about 65 ps), because the gate's own delay and the smaller gated trees otherwise leave the BIST registers late. The macros' clock pins are hung on the nearest leaf with room, and every register or macro clock pin more than 120 um from its net's driver gets a buffer of its own among its neighbours, which keeps long leaf nets from breaking the clock slew limit. Any clock net with more than 8 loads is split into groups of 8, and each transmit output is delayed by one ``sg13g2_dlygate4sd3_1``. The stage then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes. The hold cells of the test modes are marked ``dont_touch``, because a later functional repair had resized a shift-mode delay cell on a scan input into a buffer and lost 0.33 ns of shift hold. Far clock sinks are grouped until every sink lies within 120 um of its group's buffer.
 
-The repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts in a session of its own and reads the parasitics as sign-off does. It resizes cells and swaps pins for setup, and adds hold buffers only where hold fails. It legalizes the changed cells with their neighbours within 15 um, reroutes their nets and the nets of the cells beside them in the row, repairs antennas, and keeps the routed database unchanged if the extracted setup or hold came out worse. Buffers added at this point took detours through the routed channels and made setup worse, so the stage adds none for setup.
+Placement, the tree and global routing repair setup with 0.15 ns of margin. On release 1.0's worst path the routed repair's estimate read +0.093 ns and the extraction -0.030 ns, a gap of 0.123 ns, and most of it came from the long, heavily loaded select net that the slew bound now splits. Global routing repairs with 10% of each slew and capacitance limit in hand and 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. The design repair runs twice there, since its fanout repair can leave a new buffer of its own over the slew limit (a ``buf_1`` in the reset tree at 1.5 ns on the first layout of this flow). ``scripts/estimate_gap.tcl`` writes the slew of every macro input pin at global routing or after extraction. On that layout the extracted slew was 0.90 to 0.99 times the estimate in the median of each pin class, but up to 1.6 to 3.2 times on single pins whose driver lay hundreds of microns away, which is why those pins now get buffers at placement rather than a larger margin. Legalizing the antenna diodes moves cells and reroutes their nets, so the repair runs once more after the diodes, and the diodes of what it adds follow. Detailed routing runs up to four antenna rounds.
+
+The repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts in a session of its own and reads the parasitics as sign-off does. It resizes cells and swaps pins for setup, and adds hold buffers only where hold fails. It legalizes the changed cells with their neighbours within 15 um, reroutes their nets and the nets of the cells beside them in the row, repairs antennas, and keeps the routed database unchanged if the extracted setup or hold came out worse. Buffers added at this point for setup took detours through the routed channels and made setup worse, so the stage adds buffers only where the design repair finds a slew or capacitance miss, and resizes for setup.
 
 Timing correlation
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off extracts the routed wires once with the kit's rules and scales capacitance to 1.12 times at the slow corner and 0.88 times at the fast one. The routed repair, the finishing stage and the clock check read the extraction in exactly that way (``extract_corners`` in ``flow/load.tcl``). Placement and global routing take per-layer wire resistance and capacitance for each corner from ``flow/wire_rc.tcl``, which ``scripts/fit_wire_rc.tcl`` fits by least squares to the extracted nets of a routed layout. On the third pass's layout, global routing then read the worst path at -0.746 ns against sign-off's -0.797 ns, where the kit's wire models had read -0.160 ns. Placement stays optimistic on nets that detour round the macros (281 of the 3,977 signal nets over 100 um were routed at more than twice their Steiner length), so timing at placement is a guide only and the repair at global routing is the first one that aims at sign-off's figure. ``scripts/correlate_timing.sh`` prints the figures of each stage against the extraction.
+Sign-off extracts the routed wires once with the kit's rules and scales capacitance to 1.12 times at the slow corner and 0.88 times at the fast one. The routed repair, the finishing stage and the clock check read the extraction in exactly that way (``extract_corners`` in ``flow/load.tcl``). Placement and global routing take per-layer wire resistance and capacitance for each corner from ``flow/wire_rc.tcl``, which ``scripts/fit_wire_rc.tcl`` fits by least squares to the extracted nets of a routed layout. On the third pass's layout, global routing then read the worst path at -0.746 ns against sign-off's -0.797 ns, where the kit's wire models had read -0.160 ns. Placement stays optimistic on nets that detour round the macros (281 of the 3,977 signal nets over 100 um were routed at more than twice their Steiner length), so timing at placement is a guide only and the repair at global routing is the first one that aims at sign-off's figure.
 
 The finishing stage streams the GDS, adds the kit's seal ring and metal fill (without its Activ and GatPoly step), and then fills in tiles of its own (``flow/front_end_fill.py``): Activ squares with 3 um GatPoly bars clear of every cell, Metal1 rectangles of at most 4.8 um between the rails of the fill cells, and 1 um Metal2 squares wherever Metal2 leaves room over the logic. The kit's density rules are then run on the result.
 

@@ -33,3 +33,12 @@ context_stage_absent,make signoff on 0ceb2f0 (stopped in its sign-off step),0.06
 release_1_0,grt (after the second repair),0.101,0,0.322,0,not run,not measured
 release_1_0,drt (extracted),-0.068,-0.068,0.226,0,0,not measured
 release_1_0,signoff (FAIL on record; slack and electrical open),-0.030,-0.042,0.008 (fast),0,0,439535
+round2_first (62657a7),grt (after the second repair),0.181,0,0.252,0,not run,not measured
+round2_first (62657a7),drt (extracted),0.471,0,0.153,0,0,not measured
+round2_first (62657a7),signoff (FAIL: shift recovery and hold, electrical, clock slew),-0.666 (shift recovery),-233.3,-0.287 (shift),0,0,419936
+round2_second (b35ce48),grt (after the second repair),0.201,0,0.310,0,not run,not measured
+round2_second (b35ce48),drt (extracted),0.312,0,0.183,0,0,not measured
+round2_second (b35ce48),signoff (grid and ir failed on unconnected hold cells),0.312,0,0.043 (fast),0,0,420903
+release_1_1 (d8eb21a),grt (after the second repair),0.201,0,0.310,0,not run,not measured
+release_1_1 (d8eb21a),drt (extracted),0.312,0,0.183,0,0,not measured
+release_1_1 (d8eb21a),signoff (OPEN on the routing tool: row alone),0.312,0,0.043 (fast),0,0,420903

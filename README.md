@@ -1,63 +1,63 @@
 # Shapinsay-FGX
 
-Shapinsay-FGX is a fine-grain OTN sub-slot aligner and remapper. A line card's OTU2 framer drops one ODU0 of fine-grain tributaries to it and takes one back. The chip finds the fine-grain frame and multiframe, tracks the alignment and overhead of up to 256 sub-slots, and sends them back in a second ODU0 in the order that a calendar programmed over SPI gives. It is an IHP SG13G2 die of 2087 x 2087 um with a 61-pad ring, a 140 MHz core clock, eight SRAM macros and about 14,700 logic cells.
+Shapinsay-FGX is a fine-grain OTN sub-slot aligner and remapper. A line card's OTU2 framer drops one ODU0 of fine-grain tributaries to it and takes one back. The chip finds the fine-grain frame and multiframe, tracks the alignment and overhead of up to 256 sub-slots, and sends them back in a second ODU0 in the order that a calendar programmed over SPI gives. It is an IHP SG13G2 die of 2087 x 2087 um with a 61-pad ring, a 140 MHz core clock, eight SRAM macros and about 13,800 logic cells.
 
-![Routed, sealed layout of release 1.0](runs/release_1_0_layout.png)
+![Routed, sealed layout of release 1.1](runs/release_1_1_layout.png)
 
-The picture is the routed, sealed layout of release 1.0 (Metal2 blue, Metal3 green, Metal4 ochre, Metal5 violet, the top metals of the grid and pads in grey and red, fill left out). The IR map of the release is `runs/ir_map_release.png`.
+The picture is the routed, sealed layout of release 1.1 (Metal2 blue, Metal3 green, Metal4 ochre, Metal5 violet, the top metals of the grid and pads in grey and red, fill left out). The IR map of the release is `runs/ir_map_release_1_1.png`.
 
 ## Status
 
-Release 1.0 is commit `45c9692`, built by one `make signoff` from a clean checkout and recorded in *Release 1.0* (`runs/release_1_0.rst`). The chip is **not signed off**. The sign-off verdict was `SIGNOFF FAIL` on the record check alone, because `runs/signoff.csv` still held the third pass's figures; it now holds the release's, written by `signoff run --record` on the same layout. Setup at slow, the electrical limits and the routing top-layer `tool:` row stand open in `signoff/pending`, and the own utilization check fails. The RTL was frozen at `0d53adf` and changed once since, for the context register stage (*RTL freeze*).
+Release 1.1 is commit `d8eb21a`, built by one `make signoff` (with `NUM_CORES=8`) from a clean checkout and recorded in *Release 1.1* (`runs/release_1_1.rst`). The chip is **not signed off**. The sign-off verdict is `SIGNOFF OPEN`: 30 checks pass, the record check among them, and the one open item is the routing top-layer row in `signoff/pending`, whose reason starts with `tool:`. Every own check passes, and so do the hand-off views and the planted-fault memory BIST. Setup, hold, the electrical limits, the clocks and the starting utilization, which release 1.0 missed, are met. The RTL was frozen at `0d53adf` and changed twice since, for the context register stage and for the early forward match with the BIST's use of the datapath's read registers (*RTL freeze*).
 
 ## Targets and results
 
-The figures come from the release 1.0 run (commit `45c9692`, sign-off step at `6c4e8a3`, which changes no flow input) unless a row names another run.
+The figures come from the release 1.1 run (commit `d8eb21a`) unless a row names another run.
 
 | target | limit | measured | check |
 | --- | --- | --- | --- |
 | throughput, saturation run | at least 995 words per 1000 cycles | 1000 | bench (pass) |
 | power-virus length | at most 50,000 core cycles | 49,566 | goals (pass) |
 | bench runs on RTL and both netlists | all pass | 17 of 17 items, gatesim 24 of 24 | bench, gatesim (pass) |
-| coverage | 90% of lines and branches | 99.35% and 98.69% | coverage (pass) |
-| mutants, general and control draws | 85% and 70% | 27 of 30 and 18 of 20 | mutants (pass) |
+| coverage | 90% of lines and branches | 99.36% and 98.71% | coverage (pass) |
+| mutants, general and control draws | 85% and 70% | 26 of 30 and 18 of 20 | mutants (pass) |
 | equivalence, RTL match, structure | proved | proved | equiv, rtl, structure (pass) |
-| cells | 62,000 at most | 14,711 logic cells, 16,203 synthesized, 3,782 registers | size (pass) |
+| cells | 62,000 at most | 13,782 logic cells, 15,269 synthesized, 3,493 registers | size (pass) |
 | die outline | at most 4,360,000 um2 | 4,355,569 um2 | goals (pass) |
-| setup at slow, `func` and `bist` | no negative slack | -0.030 ns at 2 of 8,277 endpoints | slack (open) |
-| hold at fast, every mode; shift mode | no negative slack | met (hold +0.008 ns worst, shift) | slack (pass) |
-| clock slew, tree, port skew | 150 ps at typical | 70.2 ps | clocks (pass) |
-| slew, capacitance, fanout | Liberty's limits | 11 pins over slew and 5 over capacitance at slow, fanout met | electrical (open) |
+| setup at slow, every mode | no negative slack | +0.312 ns (func and bist), +0.493 ns (shift) | slack (pass) |
+| hold at fast, every mode | no negative slack | +0.043 ns | slack (pass) |
+| clock slew, tree, port skew | 150 ps at typical | 64.9 ps | clocks (pass) |
+| slew, capacitance, fanout | Liberty's limits | met at every mode and corner (28 of 28 items) | electrical (pass) |
 | crossings | every one listed with its structure | 16 of 16 items | crossings (pass) |
 | routing | no violation, signals up to Metal5 | 0 violations; 45 chip pins on their TopMetal2 bond pads | routing (open, `tool:` row) |
 | antennas, DRC, LVS | clean | clean, with density | antenna, drc, lvs (pass) |
-| power at the virus, typical corner | recorded | 143.9 mW over the traffic window | power (pass) |
-| static IR drop at the virus power | 1.6% per rail | 1.14% (fed at one pad shape a rail) | ir (pass) |
-| IR drop at 1.25 times the virus power | 2% per rail | VDD 5.68 mV (0.47%), VSS 7.09 mV (0.59%), fed at all ten pads | `make ir-map` (pass) |
-| core clock insertion and skew | 3.5 ns and 0.7 ns | 3.008 and 0.596 ns at slow, 1.391 and 0.329 ns at fast | `make check-clock-tree` (pass) |
-| starting utilization | 53%, square core | 54.17%, 1300.32 um square | `make check-utilization` (fail) |
+| power at the virus, typical corner | recorded | 144.2 mW over the traffic window | power (pass) |
+| static IR drop at the virus power | 1.6% per rail | 1.18% (fed at one pad shape a rail) | ir (pass) |
+| IR drop at 1.25 times the virus power | 2% per rail | VDD 6.03 mV (0.50%), VSS 7.66 mV (0.64%), fed at all ten pads | `make ir-map` (pass) |
+| core clock insertion and skew | 3.5 ns and 0.7 ns | 2.713 and 0.446 ns at slow, 1.253 and 0.265 ns at fast | `make check-clock-tree` (pass) |
+| starting utilization | 53%, square core | 53.00%, 1300.32 um square | `make check-utilization` (pass) |
 | supply pads | each joined to the core ring | 10 of 10 | `make check-pad-ring` (pass) |
 | scan chains | up to 16, by clock domain | 16 chains, all shift | `make scan-shift` (pass) |
 | reset with four-state cells | no unknown output | none | `make four-state` (pass) |
 | line FIFO with independent resets | proved | proved by k-induction | `make formal` (pass) |
-| power virus | every port group and unit toggles | yes, 97.78% of pins annotated | `scripts/virus_report.sh` (pass) |
-| hand-off views | read back | all read back | `scripts/views_readback.sh` (pass) |
-| memory BIST on the final netlist | all eight macros pass | pass at zero delay and with SDF at slow and fast | `scripts/bist_gatesim.sh` (pass) |
+| power virus | every port group and unit toggles | yes, 98.83% of pins annotated, 144.3 mW | `make virus-report` (pass) |
+| hand-off views | read back | all read back | `make views` (pass) |
+| memory BIST on the final netlist | all eight macros pass; a planted fault is found | pass at zero delay and with SDF at slow and fast; a stuck bit planted in one macro fails and names it | `make bist-gatesim`, `tests/cases/bist_gatesim` (pass) |
+| CI | about 20 minutes | 10 min 38 s on a clean clone of `b35ce48` | `.ci/run` (pass) |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, design review, the reference model and the self-checking testbench, which passes every run on the RTL and on both netlists.
-- The flow from synthesis to a sealed, filled GDS, timed as sign-off times it: capacitance scaled per corner, wire models fitted to extraction, a second repair after the antenna diodes, a routed resize stage. DRC, LVS, antennas, crossings, clocks, IR and power pass.
-- The BIST clock gate's own trunk, balanced against the main one: core clock skew 0.596 ns, clock slew 70 ps.
-- Every supply pad joined to the core ring, and the channel rows tapped at both ends.
-- The line FIFO proof, the mutant bar, the power-virus evidence, the memory BIST on the final netlist and the hand-off views (`make views`).
+- Specification, interface, design review, the reference model and the self-checking testbench, which passes every run on the RTL and on both netlists and now builds in under a minute.
+- The flow from synthesis to a sealed, filled GDS, timed as sign-off times it, with its own data slew bound of 0.75 ns, buffers and read registers placed at the macro pins, and a routed stage that repairs slew and capacitance misses and keeps the routed database when the extracted result is worse (as it was on this release).
+- Setup and hold in every mode and corner, the electrical limits, the clock checks and the starting utilization, all met on this release.
+- The early forward match, the BIST's use of the datapath's read registers and the BIST hold of the datapath reset, each reviewed by a reader with no part in it (*Shapinsay-FGX design review*).
+- Every supply pad joined to the core ring, the line FIFO proof, the mutant bar, the power-virus evidence, the memory BIST on the final netlist and the hand-off views.
 
-Open, each in `signoff/pending`:
-- Setup at slow misses by 0.030 ns at two endpoints of the transmit mapper's new S4 select. The layout without the context stage met setup (run on `0ceb2f0`), so the stage moved the worst path rather than removing it.
-- Slew and capacitance on the BIST address broadcast, two macro read outputs and the scan output gates in shift mode, which the routed stage does not buffer.
-- Starting utilization 54.17%, because the context stage's registers came after the die was fixed.
-- The routing check counts the chip pins on their TopMetal2 bond pads as signals above Metal5. That row starts with `tool:`, and `scripts/check_signal_layers.py` stands in for it.
+Open:
+- The routing check counts the chip pins on their TopMetal2 bond pads as signals above Metal5. That row starts with `tool:` in `signoff/pending`, and `scripts/check_signal_layers.py` stands in for it. Signoff 1.6d reports the same 45 shapes.
+- The IR hot spot along `u_abuf1`'s south edge remains (VSS 7.66 mV at 1.25 times the virus power), well inside the limit.
+- The two BIST scan chains hold 56 and 57 registers against about 267 in the core clock chains (finding E5 of the design review). The macro Liberty has no arc from the BIST clock to the read data, so STA does not time the BIST read path; the gate-level BIST covers it.
 
 ## Tools
 
@@ -80,12 +80,13 @@ You need these installed tools:
 | `make formal` | the line FIFO proof |
 | `make views` | the hand-off views of the final layout, each read back |
 | `make bist-gatesim`, `make virus-report` | the memory BIST on the final netlist, the power-virus evidence |
+| `tests/cases/bist_gatesim/run.sh build/shapinsay/final/6_final.v` | the memory BIST with a stuck bit planted in one macro, which must fail and name it |
 | `make ci-place` | the flow through global placement with its checks, as CI runs it |
 | `signoff run signoff/shapinsay.toml --only lock,design,bench,coverage --out build/signoff/function` | the testbench and coverage |
 | `signoff run signoff/shapinsay.toml --early build/shapinsay/3_place.odb --out build/signoff/early` | constraints on the placed database |
 | `bash .ci/run` | everything that CI runs |
 
-A stage runs again only when the content of one of its inputs has changed. `build/` may be a link to a folder elsewhere. `make signoff` takes about two and a half hours on this machine, most of it in global routing repair, detailed routing and the sign-off command.
+A stage runs again only when the content of one of its inputs has changed. `build/` may be a link to a folder elsewhere. The flow's results repeat exactly at a fixed thread count, and the recorded figures in `runs/signoff.csv` come from `NUM_CORES=8`, so run `make signoff NUM_CORES=8` to reproduce them. It took 128 minutes on this machine for release 1.1, most of it in global routing repair, detailed routing and the sign-off command.
 
 ## Layout of the repository
 
