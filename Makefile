@@ -18,6 +18,11 @@ export RESULTS_DIR := $(ROOT)/$(BUILD)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 LOGS := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
+# The final views that the own checks read, and the folder of their work; the ECO's checks name its own
+FINAL ?= $(RESULTS_DIR)/final
+CHECKS ?= build
+CHECK_LOGS ?= $(LOGS)
+ECO_DIR := $(RESULTS_DIR)/ir_eco
 SYNTH_DIR := $(RESULTS_DIR)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/1_2_yosys.v
 
@@ -26,15 +31,15 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc flow/shapinsay_repair.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: eco-compare ir-eco signoff-base signoff-ir-eco final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
 define stamp
 $(STAMPS)/$(1).sha: $(filter $(RESULTS_DIR)/%,$(2)) FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@sha256sum $(2) > $$@.$$$$$$$$
+	@if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
@@ -146,76 +151,115 @@ tcl:
 
 # Line FIFO proof with independent resets, by k-induction with proven invariants
 formal:
-	mkdir -p build/formal
-	cd tests/formal && timeout 1200 sby -f -d $(ROOT)/build/formal/prove line_fifo.sby prove
-	cd build/formal && sby --statusfmt csv prove
+	mkdir -p $(CHECKS)/formal
+	cd tests/formal && timeout 1200 sby -f -d $(abspath $(CHECKS))/formal/prove line_fifo.sby prove
+	cd $(CHECKS)/formal && sby --statusfmt csv prove
 
 # Own sign-off checks on the final views
-check-pad-ring: $(RESULTS_DIR)/final/6_final.gds
-	mkdir -p $(LOGS) && $(OPENROAD) scripts/check_pad_ring.tcl 2>&1 | tee $(LOGS)/check_pad_ring.log
+check-pad-ring: $(FINAL)/6_final.gds
+	mkdir -p $(CHECK_LOGS) && CHECK_DESIGN=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_pad_ring.tcl 2>&1 | tee $(CHECK_LOGS)/check_pad_ring.log
 
 check-utilization: $(RESULTS_DIR)/2_floorplan.odb
-	mkdir -p $(LOGS) && $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(LOGS)/check_utilization.log
+	mkdir -p $(CHECK_LOGS) && $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(CHECK_LOGS)/check_utilization.log
 
-check-tm2-br: $(RESULTS_DIR)/final/6_final.gds
-	mkdir -p $(LOGS) $(REPORTS_DIR) && klayout -b -r scripts/check_tm2_br.py -rd gds=$(RESULTS_DIR)/final/6_final.gds \
-	  -rd report=$(REPORTS_DIR)/check_tm2_br.txt 2>&1 | tee $(LOGS)/check_tm2_br.log
+check-tm2-br: $(FINAL)/6_final.gds
+	mkdir -p $(CHECK_LOGS) && klayout -b -r scripts/check_tm2_br.py -rd gds=$(FINAL)/6_final.gds \
+	  -rd report=$(CHECK_LOGS)/check_tm2_br.txt 2>&1 | tee $(CHECK_LOGS)/check_tm2_br.log
 
-check-clock-tree: $(RESULTS_DIR)/final/6_final.gds
-	CHECK_LOG_DIR=$(LOGS) scripts/check_clock_tree.sh $(RESULTS_DIR)/final/6_final.odb
+check-clock-tree: $(FINAL)/6_final.gds
+	mkdir -p $(CHECK_LOGS) && CHECK_LOG_DIR=$(CHECK_LOGS) scripts/check_clock_tree.sh $(FINAL)/6_final.odb
 
 test-own-checks:
-	for case in rail_taps check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
+	for case in blocked_nets rail_taps check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:
 	scripts/own_checks.sh
 
-# Full sign-off from a clean checkout: the chip to GDS, the sign-off command, then the own checks
-signoff: finish
+# Metal-only IR ECO on the finished base design
+# It reads the base's final database, adds supply metal, reroutes the signal nets that the new metal
+# blocks, and then finishes like the base: final database, DEF, netlist, parasitics, and a GDS with
+# seal ring and fill. The GDS then takes the base's Activ and GatPoly fill, which the finishing
+# stage would otherwise keep clear of the new via cells.
+$(eval $(call stamp,ir_eco,$(RESULTS_DIR)/final/6_final.odb $(RESULTS_DIR)/final/6_final.def $(RESULTS_DIR)/final/6_final.gds \
+  eco/ir_eco.tcl eco/ir_straps.tcl eco/blocked_nets.py eco/base_fill.py flow/pdn.tcl flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
+ir-eco: $(ECO_DIR)/final/6_final.gds
+$(ECO_DIR)/final/6_final.gds: $(STAMPS)/ir_eco.sha $(RESULTS_DIR)/final/6_final.gds
+	mkdir -p $(ECO_DIR)/logs
+	IR_ECO_BASE=$(RESULTS_DIR)/final/6_final.odb IR_ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/ir_eco.tcl 2>&1 | tee $(ECO_DIR)/logs/ir_eco.log
+	RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/6_finish.log
+	klayout -b -r eco/base_fill.py -rd base=$(RESULTS_DIR)/final/6_final.gds -rd eco=$(ECO_DIR)/6_final.gds \
+	  -rd output=$(ECO_DIR)/6_final_base_fill.gds 2>&1 | tee $(ECO_DIR)/logs/6_base_fill.log
+	mkdir -p $(ECO_DIR)/final
+	cd $(ECO_DIR) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef final/ && cp 6_final_base_fill.gds final/6_final.gds
+
+# The ECO's GDS against the base's, layer by layer with fill, and a picture of the changed region
+eco-compare: $(ECO_DIR)/final/6_final.gds
+	mkdir -p $(ECO_DIR)/logs && klayout -b -r scripts/eco_compare.py -rd base=$(RESULTS_DIR)/final/6_final.gds \
+	  -rd eco=$(ECO_DIR)/final/6_final.gds -rd report=$(ECO_DIR)/logs/eco_compare.txt \
+	  -rd image=$(ECO_DIR)/final/eco_region.png -rd window=1150,1080,1500,1320 2>&1 | tee $(ECO_DIR)/logs/eco_compare.log
+
+# Full sign-off from a clean checkout: the base design to GDS, the sign-off command and the own
+# checks on it; then the IR ECO, its own sign-off configuration and the own checks on its views.
+# The two halves share no files, so make -j2 runs them side by side.
+signoff: signoff-base signoff-ir-eco
+
+signoff-base: finish
 	status=0; \
 	signoff run signoff/shapinsay.toml --out build/signoff/shapinsay 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
 	exit $$status
 
+signoff-ir-eco: $(ECO_DIR)/final/6_final.gds
+	status=0; \
+	signoff run signoff/shapinsay_ir_eco.toml --out build/signoff/shapinsay_ir_eco 2>&1 | tee $(ECO_DIR)/logs/signoff.log || status=1; \
+	FINAL=$(ECO_DIR)/final CHECKS=$(BUILD)_ir_eco_checks CHECK_LOGS=$(ECO_DIR)/logs IR_MAP_GOALS="VDD=5.4 VSS=6.9" \
+	  scripts/own_checks.sh 2>&1 | tee $(ECO_DIR)/logs/own_checks.log || status=1; \
+	$(MAKE) -s eco-compare || status=1; \
+	exit $$status
+
 # Gate-level runs on the final netlist
 $(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb: $(RESULTS_DIR)/final/6_final.gds
+$(ECO_DIR)/final/6_final.v $(ECO_DIR)/final/6_final.odb: $(ECO_DIR)/final/6_final.gds
 
-scan-shift: $(RESULTS_DIR)/final/6_final.v
-	mkdir -p $(LOGS) && scripts/scan_shift.sh $(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift.log
+scan-shift: $(FINAL)/6_final.v
+	mkdir -p $(CHECK_LOGS) && scripts/scan_shift.sh $(FINAL)/6_final.v $(RESULTS_DIR)/scan_chains.txt $(CHECKS)/gate_checks/scan_shift \
+	  2>&1 | tee $(CHECK_LOGS)/scan_shift.log
 
-four-state: $(RESULTS_DIR)/final/6_final.v
-	mkdir -p $(LOGS) && scripts/four_state.sh $(RESULTS_DIR)/final/6_final.v 2>&1 | tee $(LOGS)/four_state.log
+four-state: $(FINAL)/6_final.v
+	mkdir -p $(CHECK_LOGS) && scripts/four_state.sh $(FINAL)/6_final.v $(CHECKS)/gate_checks/four_state 2>&1 | tee $(CHECK_LOGS)/four_state.log
 
 # Static IR map of both rails at 1.25 times the workload's power, fed at the supply pads
-ir-map: $(RESULTS_DIR)/final/6_final.odb
-	mkdir -p $(LOGS) && scripts/ir_map.sh $(RESULTS_DIR)/final/6_final.odb 2>&1 | tee $(LOGS)/ir_map.log
+ir-map: $(FINAL)/6_final.odb
+	mkdir -p $(CHECK_LOGS) && IR_MAP_OUT=$(CHECKS)/ir_map scripts/ir_map.sh $(FINAL)/6_final.odb 2>&1 | tee $(CHECK_LOGS)/ir_map.log
 
 # Signal routing held to Metal5 on the final DEF
-check-signal-layers: $(RESULTS_DIR)/final/6_final.gds
-	mkdir -p $(LOGS) && python3 scripts/check_signal_layers.py $(RESULTS_DIR)/final/6_final.def 2>&1 | tee $(LOGS)/check_signal_layers.log
+check-signal-layers: $(FINAL)/6_final.gds
+	mkdir -p $(CHECK_LOGS) && python3 scripts/check_signal_layers.py $(FINAL)/6_final.def 2>&1 | tee $(CHECK_LOGS)/check_signal_layers.log
 
-# Hand-off views of the final layout, each read back by the tool that takes it
-views: $(RESULTS_DIR)/final/6_final.gds
-	mkdir -p $(LOGS) && scripts/views.sh $(RESULTS_DIR) 2>&1 | tee $(LOGS)/views.log
-	scripts/views_readback.sh $(RESULTS_DIR)/views 2>&1 | tee $(LOGS)/views_readback.log
+# Hand-off views of the released layout, the IR ECO's, each read back by the tool that takes it
+views: $(ECO_DIR)/final/6_final.gds
+	mkdir -p $(ECO_DIR)/logs && scripts/views.sh $(ECO_DIR) 2>&1 | tee $(ECO_DIR)/logs/views.log
+	scripts/views_readback.sh $(ECO_DIR)/views 2>&1 | tee $(ECO_DIR)/logs/views_readback.log
 
 test-views-readback:
-	tests/cases/views_readback/run.sh $(RESULTS_DIR)/views
+	tests/cases/views_readback/run.sh $(ECO_DIR)/views
 
 # Pad tables of the integration notes, printed from the final database
 pad-table: $(RESULTS_DIR)/final/6_final.odb
 	$(OPENROAD) scripts/pad_table.tcl
 
 # Power-virus evidence from the IR map's trace
-virus-report: $(RESULTS_DIR)/final/6_final.odb
-	mkdir -p $(LOGS) && scripts/virus_report.sh $(RESULTS_DIR)/final/6_final.odb 2>&1 | tee $(LOGS)/virus_report.log
+virus-report: $(FINAL)/6_final.odb
+	mkdir -p $(CHECK_LOGS) && IR_MAP_OUT=$(CHECKS)/ir_map VIRUS_REPORT_OUT=$(CHECKS)/virus_report \
+	  scripts/virus_report.sh $(FINAL)/6_final.odb 2>&1 | tee $(CHECK_LOGS)/virus_report.log
 
 # Memory BIST on the routed netlist, without delays and with SDF at slow and fast
-bist-gatesim: $(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb
-	mkdir -p $(LOGS) && BIST_THREADS=2 scripts/bist_gatesim.sh $(RESULTS_DIR)/final/6_final.v 2>&1 | tee $(LOGS)/bist_gatesim.log
+bist-gatesim: $(FINAL)/6_final.v $(FINAL)/6_final.odb
+	mkdir -p $(CHECK_LOGS) && BIST_THREADS=2 scripts/bist_gatesim.sh $(FINAL)/6_final.v $(CHECKS)/gate_checks/bist \
+	  2>&1 | tee $(CHECK_LOGS)/bist_gatesim.log
 
 # Picture of the routed, sealed layout
-final-image: $(RESULTS_DIR)/final/6_final.gds
-	klayout -b -r scripts/gds_image.py -rd gds=$(RESULTS_DIR)/final/6_final.gds -rd image=$(RESULTS_DIR)/final/6_final.png \
-	  2>&1 | tee $(LOGS)/final_image.log
+final-image: $(FINAL)/6_final.gds
+	mkdir -p $(CHECK_LOGS) && klayout -b -r scripts/gds_image.py -rd gds=$(FINAL)/6_final.gds -rd image=$(FINAL)/6_final.png \
+	  2>&1 | tee $(CHECK_LOGS)/final_image.log

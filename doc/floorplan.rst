@@ -270,6 +270,17 @@ Sign-off extracts the routed wires once with the kit's rules and scales capacita
 
 The finishing stage streams the GDS, adds the kit's seal ring and metal fill (without its Activ and GatPoly step), and then fills in tiles of its own (``flow/front_end_fill.py``): Activ squares with 3 um GatPoly bars clear of every cell, Metal1 rectangles of at most 4.8 um between the rails of the fill cells, and 1 um Metal2 squares wherever Metal2 leaves room over the logic. The kit's density rules are then run on the result.
 
+IR ECO
+------
+
+Release 1.2 is the base design of release 1.1 with a metal-only change to the power grid. ``make ir-eco`` reads the base's final database (``build/shapinsay/final/6_final.odb``) and writes its result to ``build/shapinsay/ir_eco/``, and ``eco/ir_eco.tcl`` changes nothing but supply metal. Every TopMetal1 and TopMetal2 strap of the core grid gets a second 4 um strap of its net 25 um beside it, cut short wherever it would come within the layer's spacing of another net's shape, so that each rail has a strap every 50 um on both top metals instead of every 100 um. A new strap keeps the layer's spacing from every shape that it does not overlap, its own net's included. A TopVia2 joins it to each top-metal shape of its net that it crosses, where the grid already has a via of exactly that crossing's size and no via lies within 2 um, because a via beside or on top of another breaks TV2.a and TV2.b at the rings and the pad straps. A strap that no via ties to the grid is taken out again. *Shapinsay-FGX release record*, Release 1.2, gives the counts. No strap is wider than 4 um, so rule TM2.bR holds, and ``make check-tm2-br`` measures it on the ECO's GDS.
+
+The new metal lies on TopMetal1, TopVia2 and TopMetal2, where no signal is routed, so no signal net is rerouted and no cell is added, removed, moved or resized. The script records every cell's master, place, orientation and status before the change and stops if any of them differs afterwards. It then runs the base's finishing stage (``flow/finish.tcl``) in the ECO's folder, which writes the final database, DEF, netlist and parasitics and streams a GDS with seal ring and fill. The metal fill of the layers that the ECO leaves alone comes out as the base's. The finishing stage keeps its own Activ and GatPoly fill clear of every instance, and the new TopVia2s are via cells in the GDS, so ``eco/base_fill.py`` puts the base's fill tiles back in the ECO's GDS. ``make eco-compare`` (``scripts/eco_compare.py``) then compares the two GDS files layer by layer, fill included, fails if any layer outside TopMetal1, TopVia2 and TopMetal2 differs, and draws the changed region.
+
+The script can also put via stacks from the Metal1 rails up to the new TopMetal1 straps inside named regions, and then reroutes the signal nets that the stacks block (``eco/blocked_nets.py`` finds them in the base's DEF). Release 1.2 uses no such region. Stacks along ``u_abuf1``'s south edge lowered the VSS map by another 0.6 mV, but the detour of one rerouted pad net, ``rx_data_core[8]``, broke its antenna ratio, and the ECO may not add a diode. *Shapinsay-FGX release record*, Release 1.2, gives the diagnosis and the three attempts.
+
+The ECO has its own sign-off configuration, ``signoff/shapinsay_ir_eco.toml``, which includes the locked limits and the settings that it shares with the base (``signoff/shapinsay.common.toml``). Its ``[frozen]`` table takes the base's final database as the start and keeps the netlist, the clock tree, the ports, the pins, the outline, the placement and the base layers. Its goal bounds the static drop to 5.50 mV, 10% below the base's 6.116 mV. Both configurations feed each rail at the five pads that the package bonds (``[power] sources``, printed by ``scripts/power_sources.tcl``). Without them the drop check feeds each rail at its one chip-pin shape on a pad, because the flow keeps one shape a chip pin for the router. ``make signoff`` signs off the base and the ECO, each followed by the own checks on its own views, and ``make -j2 signoff`` runs the two side by side.
+
 Own checks
 ----------
 

@@ -79,6 +79,13 @@ while {[gets $lef line] >= 0} {
 }
 close $lef
 
+# A what-if, when one is named: a Tcl file that changes the grid's copy or its resistances before
+# the solve. Its figures are those of the changed copy, and the log says so.
+if {[info exists ::env(IR_MAP_WHAT_IF)] && $::env(IR_MAP_WHAT_IF) ne ""} {
+  puts "ir_map: what-if $::env(IR_MAP_WHAT_IF), so these figures are not the design's"
+  source $::env(IR_MAP_WHAT_IF)
+}
+
 # Feed each rail at its five supply pads
 # The source is a square the width of the pad's core-side supply band, where the pad ring's bus
 # runs and the core ring's straps (on the neighbouring pads for VDD, on the pad itself for VSS)
@@ -425,8 +432,27 @@ foreach net $nets {
     puts "pass: $text"
   }
 }
+
+# Hold each rail to a goal of its own when one is given, as IR_MAP_GOALS="VDD=5.4 VSS=6.9" (mV at
+# 1.25 times the power); the IR ECO's sign-off gives its targets this way
+if {[info exists ::env(IR_MAP_GOALS)] && [string trim $::env(IR_MAP_GOALS)] ne ""} {
+  foreach goal $::env(IR_MAP_GOALS) {
+    if {![regexp {^(VDD|VSS)=([0-9.]+)$} $goal -> net goal_mv]} {
+      utl::error FLW 107 "ir_map: IR_MAP_GOALS entry '$goal' is not RAIL=MV"
+    }
+    set text [format "%s worst drop %.2f mV at %.2f times the workload's power, goal %.2f mV" \
+      $net [expr {$worst($net) * 1e3}] $scale $goal_mv]
+    puts $summary [format "%s_goal_mv %.3f" $net $goal_mv]
+    if {$worst($net) * 1e3 > $goal_mv} {
+      puts "FAIL: $text"
+      incr failed
+    } else {
+      puts "pass: $text"
+    }
+  }
+}
 close $summary
 if {$failed} {
-  utl::error FLW 105 "ir_map: $failed rails over the limit"
+  utl::error FLW 105 "ir_map: $failed rails over the limit or their goal"
 }
 puts "ir_map: both rails within $limit_pct% of $supply V"

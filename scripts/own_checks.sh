@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Shapinsay-FGX own sign-off checks
+# FINAL names the final views to check (the base's by default), CHECKS the folder for the checks'
+# work and CHECK_LOGS the folder for their logs; the IR ECO's sign-off names its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,7 +9,7 @@ passed=()
 failed=()
 for target in formal check-utilization check-pad-ring check-tm2-br check-clock-tree check-signal-layers scan-shift four-state ir-map virus-report bist-gatesim; do
     echo "=== $target"
-    if make -s "$target" ${BUILD:+BUILD=$BUILD}; then
+    if make -s "$target" ${BUILD:+BUILD=$BUILD} ${FINAL:+FINAL=$FINAL} ${CHECKS:+CHECKS=$CHECKS} ${CHECK_LOGS:+CHECK_LOGS=$CHECK_LOGS}; then
         passed+=("$target")
     else
         failed+=("$target")
