@@ -38,8 +38,8 @@ all: place image
 define stamp
 $(STAMPS)/$(1).sha: $(filter $(RESULTS_DIR)/%,$(2)) FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.$$$$$$$$
-	@if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
@@ -219,8 +219,8 @@ signoff-ir-eco: $(ECO_DIR)/final/6_final.gds
 	exit $$status
 
 # Gate-level runs on the final netlist
-$(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb: $(RESULTS_DIR)/final/6_final.gds
-$(ECO_DIR)/final/6_final.v $(ECO_DIR)/final/6_final.odb: $(ECO_DIR)/final/6_final.gds
+$(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb $(RESULTS_DIR)/final/6_final.def: $(RESULTS_DIR)/final/6_final.gds
+$(ECO_DIR)/final/6_final.v $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.def: $(ECO_DIR)/final/6_final.gds
 
 scan-shift: $(FINAL)/6_final.v
 	mkdir -p $(CHECK_LOGS) && scripts/scan_shift.sh $(FINAL)/6_final.v $(RESULTS_DIR)/scan_chains.txt $(CHECKS)/gate_checks/scan_shift \
