@@ -68,8 +68,8 @@ if "image" in globals() and image:
     picture = pya.Layout()
     picture.dbu = eco_layout.dbu
     picture_top = picture.create_cell("eco_region")
-    sources = [(134, region(eco_layout, 134, 0, store)), (126, region(eco_layout, 126, 0, store)),
-               (67, region(eco_layout, 67, 0, store)), (900, added.get("TopVia2", pya.Region())),
+    sources = [(134, region(base_layout, 134, 0, store)), (126, region(base_layout, 126, 0, store)),
+               (67, region(base_layout, 67, 0, store)), (900, added.get("TopVia2", pya.Region())),
                (901, added.get("TopMetal1", pya.Region())), (902, added.get("TopMetal2", pya.Region()))]
     for number, shapes in sources:
         clipped = (shapes & frame).dup()
@@ -83,13 +83,14 @@ if "image" in globals() and image:
     view.load_layout(picture_path, True)
     view.max_hier()
     view.clear_layers()
+    # Later layers are drawn over earlier ones
     drawn = [
-        ("new TopVia2", "900/0", "#000000"),
+        ("Metal5", "67/0", "#d8c0e0"),
+        ("TopMetal1", "126/0", "#e8b8b8"),
+        ("TopMetal2", "134/0", "#c8c8c8"),
         ("new TopMetal1", "901/0", "#d02020"),
         ("new TopMetal2", "902/0", "#1060d0"),
-        ("TopMetal2", "134/0", "#c8c8c8"),
-        ("TopMetal1", "126/0", "#e8b8b8"),
-        ("Metal5", "67/0", "#d8c0e0"),
+        ("new TopVia2", "900/0", "#000000"),
     ]
     for label, source, colour in drawn:
         props = pya.LayerPropertiesNode()
