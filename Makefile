@@ -170,7 +170,7 @@ check-clock-tree: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && CHECK_LOG_DIR=$(CHECK_LOGS) scripts/check_clock_tree.sh $(FINAL)/6_final.odb
 
 test-own-checks:
-	for case in blocked_nets rail_taps check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
+	for case in blocked_nets eco_compare rail_taps check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:

@@ -6,7 +6,15 @@
 # included, so the ECO's new TopVia2 cells would take fill out of the base layers. The ECO's GDS
 # takes the base's fill tiles instead, so that Activ and GatPoly stay exactly as released.
 
+import sys
+
 import pya
+
+
+# KLayout ends a script that raises SystemExit with a message with status 0, so a failure exits by hand
+def fail(message):
+    print(message)
+    sys.exit(1)
 
 TILE = "shapinsay_activ_fill"
 
@@ -20,7 +28,7 @@ eco_top = eco_layout.top_cell()
 base_tile = base_layout.cell(TILE)
 eco_tile = eco_layout.cell(TILE)
 if base_tile is None or eco_tile is None:
-    raise SystemExit(f"FAIL base_fill: no {TILE} cell in {'the base' if base_tile is None else 'the ECO'}")
+    fail(f"FAIL base_fill: no {TILE} cell in {'the base' if base_tile is None else 'the ECO'}")
 
 # Check that both tiles hold the same shapes
 for index in base_layout.layer_indexes():
@@ -29,7 +37,7 @@ for index in base_layout.layer_indexes():
     mine = pya.Region(base_tile.shapes(index))
     theirs = pya.Region(eco_tile.shapes(other)) if other is not None else pya.Region()
     if not (mine ^ theirs).is_empty():
-        raise SystemExit(f"FAIL base_fill: the {TILE} cells differ on {info}")
+        fail(f"FAIL base_fill: the {TILE} cells differ on {info}")
 
 # Swap the ECO's tile instances for the base's
 removed = [instance for instance in eco_top.each_inst() if instance.cell_index == eco_tile.cell_index()]
@@ -45,7 +53,7 @@ for instance in base_top.each_inst():
     added += 1
 print(f"base_fill: {len(removed)} tile instances of the ECO replaced by the base's {added}")
 if not added:
-    raise SystemExit("FAIL base_fill: the base has no fill tiles")
+    fail("FAIL base_fill: the base has no fill tiles")
 
 eco_layout.write(output)
 print(f"base_fill: wrote {output}")

@@ -3,7 +3,15 @@
 # Run: klayout -b -r scripts/eco_compare.py -rd base=BASE.gds -rd eco=ECO.gds -rd report=OUT.txt
 #      [-rd image=OUT.png -rd window=x0,y0,x1,y1]
 
+import sys
+
 import pya
+
+
+# KLayout ends a script that raises SystemExit with a message with status 0, so a failure exits by hand
+def fail(message):
+    print(message)
+    sys.exit(1)
 
 # Layers by GDS number, with the datatypes compared: drawing (0) and fill (22)
 layers = [
@@ -108,4 +116,4 @@ if "image" in globals() and image:
     print(f"wrote {image}")
 
 if unexpected:
-    raise SystemExit(f"FAIL eco_compare: {unexpected} layers changed outside the ECO's")
+    fail(f"FAIL eco_compare: {unexpected} layers changed outside the ECO's")

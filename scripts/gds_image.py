@@ -2,7 +2,15 @@
 #
 # Run: klayout -b -r scripts/gds_image.py -rd gds=FINAL.gds -rd image=OUT.png
 
+import sys
+
 import pya
+
+
+# KLayout ends a script that raises SystemExit with a message with status 0, so a failure exits by hand
+def fail(message):
+    print(message)
+    sys.exit(1)
 
 # Layers by GDS number, the first drawn on top; fill (datatype 22) is left out so the routing shows
 drawn = [
@@ -24,7 +32,7 @@ print(f"top cell {top.name}, {box.width():.1f} x {box.height():.1f} um")
 present = {(info.layer, info.datatype) for info in (layout.get_info(index) for index in layout.layer_indexes())}
 missing = [name for name, number, _ in drawn if (number, 0) not in present]
 if missing:
-    raise SystemExit(f"FAIL gds_image: no drawing shapes on {', '.join(missing)}")
+    fail(f"FAIL gds_image: no drawing shapes on {', '.join(missing)}")
 
 # Draw each layer's drawing shapes only
 view = pya.LayoutView()
