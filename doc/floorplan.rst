@@ -315,7 +315,7 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
      - no chip output is unknown after ``rst_n`` in an Icarus run of the final netlist
    * - ``make ir-map``
      - ``scripts/ir_map.sh``
-     - static drop at 1.25 times the power-virus power at most 2% per rail, with each hot spot, the current drawn near it and its grid path
+     - static drop at 1.25 times the power-virus power at most 2% per rail, and at most the IR ECO's targets (``IR_MAP_GOALS``) when given, with each hot spot, the current drawn near it and its grid path
    * - ``make virus-report``
      - ``scripts/virus_report.sh``
      - the workload toggles every driven macro port group and every unit, annotates at least 95% of the pins and runs at most 50,000 core cycles, with power per unit at the typical corner
@@ -328,5 +328,8 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
    * - ``make views``
      - ``scripts/views_readback.sh``
      - every hand-off view is read back and agrees with the others in pins, size and corners
+   * - ``make eco-compare``
+     - ``scripts/eco_compare.py``
+     - the IR ECO's GDS differs from the base's on TopMetal1, TopVia2 and TopMetal2 alone, fill included
 
 The SDC sets no ``set_max_transition -clock_path``, so clock slew is held by Liberty's limits in the sign-off command's electrical check and has no script of its own.

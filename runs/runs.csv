@@ -42,3 +42,6 @@ round2_second (b35ce48),signoff (grid and ir failed on unconnected hold cells),0
 release_1_1 (d8eb21a),grt (after the second repair),0.201,0,0.310,0,not run,not measured
 release_1_1 (d8eb21a),drt (extracted),0.312,0,0.183,0,0,not measured
 release_1_1 (d8eb21a),signoff (OPEN on the routing tool: row alone),0.312,0,0.043 (fast),0,0,420903
+release_1_2 (b25a280),base signoff (OPEN on the routing tool: row alone),0.312,0,0.043 (fast),0,0,420903
+release_1_2 (b25a280),ir_eco finish (extracted),0.312,0,0.184,0,0,not measured
+release_1_2 (b25a280),ir_eco signoff (OPEN on the routing tool: row alone),0.312,0,0.043 (fast),0,0,420903
