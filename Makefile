@@ -18,11 +18,10 @@ export RESULTS_DIR := $(ROOT)/$(BUILD)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 LOGS := $(RESULTS_DIR)/logs
 STAMPS := $(RESULTS_DIR)/stamps
-# The final views that the own checks read, and the folder of their work; the ECO's checks name its own
+# Final views for the own checks, and their work folder
 FINAL ?= $(RESULTS_DIR)/final
 CHECKS ?= build
 CHECK_LOGS ?= $(LOGS)
-ECO_DIR := $(RESULTS_DIR)/ir_eco
 SYNTH_DIR := $(RESULTS_DIR)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/1_2_yosys.v
 
@@ -31,7 +30,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc flow/shapinsay_repair.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: eco-compare ir-eco signoff-base signoff-ir-eco final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: clock-network final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -45,7 +44,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,scan,$(RESULTS_DIR)/2_floorplan.odb flow/scan.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,pdn,$(RESULTS_DIR)/2_scan.odb flow/pdn.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,pdn,$(RESULTS_DIR)/2_scan.odb flow/pdn.tcl flow/pdn_straps.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,place,$(RESULTS_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(STAGE_COMMON)))
 
 # Synthesis with ORFS
@@ -155,6 +154,19 @@ formal:
 	cd tests/formal && timeout 1200 sby -f -d $(abspath $(CHECKS))/formal/prove line_fifo.sby prove
 	cd $(CHECKS)/formal && sby --statusfmt csv prove
 
+# Clock network by tree and level at the typical corner, with the workload's activity if given
+# For example: make clock-network STAGE=final/6_final CLOCK_SPEF=build/shapinsay/final/6_final.spef
+#   CLOCK_ACTIVITY=build/signoff/shapinsay/activity/activity.tcl
+CLOCK_DB ?= $(RESULTS_DIR)/$(STAGE).odb
+CLOCK_SPEF ?=
+CLOCK_ACTIVITY ?=
+CLOCK_ESTIMATE ?= 1
+clock-network: $(CLOCK_DB)
+	mkdir -p $(LOGS) && CLOCK_NETWORK_DB=$(abspath $(CLOCK_DB)) CLOCK_NETWORK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
+	  CLOCK_NETWORK_ACTIVITY=$(if $(CLOCK_ACTIVITY),$(abspath $(CLOCK_ACTIVITY))) CLOCK_NETWORK_ESTIMATE=$(CLOCK_ESTIMATE) \
+	  CLOCK_NETWORK_OUT=$(REPORTS_DIR)/clock_network_$(notdir $(STAGE)) \
+	  $(OPENROAD) scripts/clock_network.tcl 2>&1 | tee $(LOGS)/clock_network_$(notdir $(STAGE)).log
+
 # Own sign-off checks on the final views
 check-pad-ring: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && CHECK_DESIGN=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_pad_ring.tcl 2>&1 | tee $(CHECK_LOGS)/check_pad_ring.log
@@ -170,57 +182,22 @@ check-clock-tree: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && CHECK_LOG_DIR=$(CHECK_LOGS) scripts/check_clock_tree.sh $(FINAL)/6_final.odb
 
 test-own-checks:
-	for case in blocked_nets eco_compare rail_taps check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
+	for case in rail_taps front_end_fill clock_network check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:
 	scripts/own_checks.sh
 
-# Metal-only IR ECO on the finished base design
-# It reads the base's final database, adds supply metal, reroutes the signal nets that the new metal
-# blocks, and then finishes like the base: final database, DEF, netlist, parasitics, and a GDS with
-# seal ring and fill. The GDS then takes the base's Activ and GatPoly fill, which the finishing
-# stage would otherwise keep clear of the new via cells.
-$(eval $(call stamp,ir_eco,$(RESULTS_DIR)/final/6_final.odb $(RESULTS_DIR)/final/6_final.def $(RESULTS_DIR)/final/6_final.gds \
-  eco/ir_eco.tcl eco/ir_straps.tcl eco/blocked_nets.py eco/base_fill.py flow/pdn.tcl flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
-ir-eco: $(ECO_DIR)/final/6_final.gds
-$(ECO_DIR)/final/6_final.gds: $(STAMPS)/ir_eco.sha $(RESULTS_DIR)/final/6_final.gds
-	mkdir -p $(ECO_DIR)/logs
-	IR_ECO_BASE=$(RESULTS_DIR)/final/6_final.odb IR_ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/ir_eco.tcl 2>&1 | tee $(ECO_DIR)/logs/ir_eco.log
-	RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/6_finish.log
-	klayout -b -r eco/base_fill.py -rd base=$(RESULTS_DIR)/final/6_final.gds -rd eco=$(ECO_DIR)/6_final.gds \
-	  -rd output=$(ECO_DIR)/6_final_base_fill.gds 2>&1 | tee $(ECO_DIR)/logs/6_base_fill.log
-	mkdir -p $(ECO_DIR)/final
-	cd $(ECO_DIR) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef final/ && cp 6_final_base_fill.gds final/6_final.gds
-
-# The ECO's GDS against the base's, layer by layer with fill, and a picture of the changed region
-eco-compare: $(ECO_DIR)/final/6_final.gds
-	mkdir -p $(ECO_DIR)/logs && klayout -b -r scripts/eco_compare.py -rd base=$(RESULTS_DIR)/final/6_final.gds \
-	  -rd eco=$(ECO_DIR)/final/6_final.gds -rd report=$(ECO_DIR)/logs/eco_compare.txt \
-	  -rd image=$(ECO_DIR)/final/eco_region.png -rd window=1150,1080,1500,1320 2>&1 | tee $(ECO_DIR)/logs/eco_compare.log
-
-# Full sign-off from a clean checkout: the base design to GDS, the sign-off command and the own
-# checks on it; then the IR ECO, its own sign-off configuration and the own checks on its views.
-# The two halves share no files, so make -j2 runs them side by side.
-signoff: signoff-base signoff-ir-eco
-
-signoff-base: finish
+# Full sign-off from a clean checkout: the design to GDS, the sign-off command and the own checks
+# The own checks hold the IR map to a goal per rail as well, in mV at 1.25 times the power.
+signoff: finish
 	status=0; \
 	signoff run signoff/shapinsay.toml --out build/signoff/shapinsay 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
-	exit $$status
-
-signoff-ir-eco: $(ECO_DIR)/final/6_final.gds
-	status=0; \
-	signoff run signoff/shapinsay_ir_eco.toml --out build/signoff/shapinsay_ir_eco 2>&1 | tee $(ECO_DIR)/logs/signoff.log || status=1; \
-	FINAL=$(ECO_DIR)/final CHECKS=$(BUILD)_ir_eco_checks CHECK_LOGS=$(ECO_DIR)/logs IR_MAP_GOALS="VDD=5.4 VSS=6.9" \
-	  scripts/own_checks.sh 2>&1 | tee $(ECO_DIR)/logs/own_checks.log || status=1; \
-	$(MAKE) -s eco-compare || status=1; \
+	IR_MAP_GOALS="VDD=4.28 VSS=5.83" scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
 	exit $$status
 
 # Gate-level runs on the final netlist
 $(RESULTS_DIR)/final/6_final.v $(RESULTS_DIR)/final/6_final.odb $(RESULTS_DIR)/final/6_final.def: $(RESULTS_DIR)/final/6_final.gds
-$(ECO_DIR)/final/6_final.v $(ECO_DIR)/final/6_final.odb $(ECO_DIR)/final/6_final.def: $(ECO_DIR)/final/6_final.gds
 
 scan-shift: $(FINAL)/6_final.v
 	mkdir -p $(CHECK_LOGS) && scripts/scan_shift.sh $(FINAL)/6_final.v $(RESULTS_DIR)/scan_chains.txt $(CHECKS)/gate_checks/scan_shift \
@@ -237,13 +214,13 @@ ir-map: $(FINAL)/6_final.odb
 check-signal-layers: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && python3 scripts/check_signal_layers.py $(FINAL)/6_final.def 2>&1 | tee $(CHECK_LOGS)/check_signal_layers.log
 
-# Hand-off views of the released layout, the IR ECO's, each read back by the tool that takes it
-views: $(ECO_DIR)/final/6_final.gds
-	mkdir -p $(ECO_DIR)/logs && scripts/views.sh $(ECO_DIR) 2>&1 | tee $(ECO_DIR)/logs/views.log
-	scripts/views_readback.sh $(ECO_DIR)/views 2>&1 | tee $(ECO_DIR)/logs/views_readback.log
+# Hand-off views of the final layout, each read back by the tool that takes it
+views: $(RESULTS_DIR)/final/6_final.gds
+	mkdir -p $(LOGS) && scripts/views.sh $(RESULTS_DIR) 2>&1 | tee $(LOGS)/views.log
+	scripts/views_readback.sh $(RESULTS_DIR)/views 2>&1 | tee $(LOGS)/views_readback.log
 
 test-views-readback:
-	tests/cases/views_readback/run.sh $(ECO_DIR)/views
+	tests/cases/views_readback/run.sh $(RESULTS_DIR)/views
 
 # Pad tables of the integration notes, printed from the final database
 pad-table: $(RESULTS_DIR)/final/6_final.odb

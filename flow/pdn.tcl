@@ -550,6 +550,8 @@ proc tap_rail_ends {strap_width} {
   puts "rail taps: $added straps added with $joins TopMetal2 joins, $skipped runs skipped"
 }
 
+source $::env(PROJECT_ROOT)/flow/pdn_straps.tcl
+
 # Stop here when a caller sources the file for its procs alone
 # The pad ring test joins the straps of a placed copy this way.
 if {[info exists ::pdn_procs_only]} return
@@ -625,6 +627,11 @@ add_pdn_connect -grid upright_macros -layers {TopMetal1 TopMetal2}
 pdngen
 join_pad_straps
 tap_rail_ends $strap_width
+
+# Add the second TopMetal1 and TopMetal2 straps
+# They go in last, because they keep clear of the pad joins and rail taps and take no rail taps
+# of their own.
+add_side_straps 25.0 $strap_width $strap_pitch
 
 # Check that every supply pin is on a supply net
 # The grid's own connectivity is checked after placement, once the cells stand on the rows.

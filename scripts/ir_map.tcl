@@ -433,8 +433,9 @@ foreach net $nets {
   }
 }
 
-# Hold each rail to a goal of its own when one is given, as IR_MAP_GOALS="VDD=5.4 VSS=6.9" (mV at
-# 1.25 times the power); the IR ECO's sign-off gives its targets this way
+# Hold each rail to its goal when one is given
+# IR_MAP_GOALS="VDD=4.28 VSS=5.83" gives the goals in mV at 1.25 times the power, as make signoff
+# does. Without it only the limit of 2% of the supply applies.
 if {[info exists ::env(IR_MAP_GOALS)] && [string trim $::env(IR_MAP_GOALS)] ne ""} {
   foreach goal $::env(IR_MAP_GOALS) {
     if {![regexp {^(VDD|VSS)=([0-9.]+)$} $goal -> net goal_mv]} {

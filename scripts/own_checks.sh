@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Shapinsay-FGX own sign-off checks
-# FINAL names the final views to check (the base's by default), CHECKS the folder for the checks'
-# work and CHECK_LOGS the folder for their logs; the IR ECO's sign-off names its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,6 +1,5 @@
-# Shapinsay-FGX sign-off settings shared by the base design and its IR ECO
-# Each of signoff/shapinsay.toml and signoff/shapinsay_ir_eco.toml includes this file and the
-# locked limits, and names its own files.
+# Shapinsay-FGX sign-off settings
+# signoff/shapinsay.toml includes this file and the locked limits, and names the layout's files.
 design = "design.json"
 patience = 4
 
