@@ -17,10 +17,19 @@ set dbu [$block getDbUnitsPerMicron]
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 100
-set trunk_buffer sg13g2_buf_16
 set trunk_spacing 300.0
 set tap_count 8
-set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Buffer sizes by level
+# The clock network draws a third of the core's power, most of it in the buffers' own switching. Only
+# the trunk keeps buf_16, because its 300 um stages with a buf_8 add 0.26 ns of insertion. The tree's
+# levels take a buf_4 and its leaves a buf_2, which drives a cluster of eight registers within the
+# clock slew limit. Leaves that miss it are sized up below.
+set trunk_buffer sg13g2_buf_16
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set level_buffer sg13g2_buf_4
+set tap_root_buffer sg13g2_buf_8
+set leaf_buffer sg13g2_buf_2
 
 proc pad_net {name pin} {
   set inst [[ord::get_db_block] findInst u_pads.u_pad_$name]
@@ -222,13 +231,13 @@ proc path_length {path} {
   return [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1]) + abs([lindex $c 0] - [lindex $b 0]) + abs([lindex $c 1] - [lindex $b 1])}]
 }
 
-set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_nets {}
 set trunk_count 0
 
 # Insert one trunk buffer at a point, driving a new net, and return that net
 proc add_trunk_buffer {input_net x y} {
-  global block trunk_master trunk_nets trunk_count
+  global block trunk_buffer trunk_nets trunk_count
+  set trunk_master [[ord::get_db] findMaster $trunk_buffer]
   lassign [free_point $x $y] x y
   set name clk_trunk_$trunk_count
   incr trunk_count
@@ -257,20 +266,22 @@ set spacing [expr {$trunk_spacing * $dbu}]
 set path [l_path $root_point [list $hub_x $hub_y]]
 set stages [expr {max(1, int(ceil([path_length $path] / $spacing)))}]
 for {set i 1} {$i <= $stages} {incr i} {
+  set gate_net $net
   set net [add_trunk_buffer $net {*}[point_on_path $path [expr {double($i) / $stages}]]]
 }
 set hub_net $net
 
-# Clock the BIST gate from the hub
+# Clock the BIST gate from the hub's input
 # The gate is placed beside the hub, and its registers and the macros' BIST clock pins get a trunk
-# of their own below it, with as many stages to its taps as the main branches. The gate's own delay
-# is balanced once the trees are built.
+# of their own below it, with as many stages to its taps as the main branches. It takes the net
+# ahead of the hub buffer, so that the hub drives exactly the eight branches and needs no split
+# stage. The gate's own delay is balanced once the trees are built.
 foreach iterm $gates {
   set inst [$iterm getInst]
-  $iterm connect $hub_net
+  $iterm connect $gate_net
   $inst setLocation [expr {$hub_x + 20 * $dbu}] $hub_y
   $inst setPlacementStatus PLACED
-  puts "[$inst getName] clocked from the hub"
+  puts "[$inst getName] clocked from the hub's input"
 }
 
 set branch_stages 1
@@ -344,11 +355,36 @@ estimate_parasitics -placement
 # Build the trees below the taps and on the other clocks
 set clock_nets [concat $tap_nets $gated_tap_nets [list $line_root $spi_root]]
 clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] \
-  -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -buf_list $tree_buffers -root_buf $tap_root_buffer -tree_buf $level_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter \
+  -sink_clustering_max_diameter $cluster_diameter -sink_clustering_buffer $leaf_buffer \
   -distance_between_buffers $buffer_distance \
-  -balance_levels -apply_ndr none -repair_clock_nets
+  -balance_levels -dont_use_dummy_load -apply_ndr none -repair_clock_nets
+
+# Size the line clock's tree up
+# The receive inputs are timed against the line clock at its registers, with no hold margin to
+# spare at the fast corner. The small buffers made that tree 0.2 ns later there, and hold repair
+# then stopped on the receive pads' kept nets (RSZ-3009). A second tree builder run in the same
+# session stops (CTS-0065), so the built tree's buffers are swapped for a stronger size instead.
+set line_buffer sg13g2_buf_8
+set line_master [[ord::get_db] findMaster $line_buffer]
+set queue [list $line_root]
+set swapped 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      $inst swapMaster $line_master
+      incr swapped
+    }
+    lappend queue [[$inst findITerm X] getNet]
+  }
+}
+puts "line clock tree: $swapped buffers sized to $line_buffer"
 
 # Find the leaf nets of a tree, those that clock registers
 proc leaf_nets {root} {
@@ -433,7 +469,7 @@ foreach net [$block getNets] {
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $cluster_size}] [expr {($group + 1) * $cluster_size - 1}]]
     lassign [iterm_xy [lindex $members 0]] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $members {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+    insert_buffer -buffer_cell $level_buffer -load_pins [lmap iterm $members {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
       -buffer_name clk_split_$split -net_name clk_split_${split}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr split
   }
@@ -480,7 +516,7 @@ foreach net [$block getNets] {
     }
     if {![llength $loads]} continue
     lassign [lindex $centres $k] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name clk_near_$bounded \
+    insert_buffer -buffer_cell $level_buffer -load_pins $loads -buffer_name clk_near_$bounded \
       -net_name clk_near_${bounded}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr bounded
   }
@@ -521,10 +557,59 @@ set ::clock_tree_built 1
 read_stage_sdc
 estimate_parasitics -placement
 
-# Balance the gated trunk against the main one
-# The gate's own delay and the smaller trees below the gated taps set the BIST registers apart from
-# the rest. One buffer a round goes in at every tap of the side that arrives early, until the mean
-# arrivals at the slow corner lie within half a stage.
+# Size the tree's buffers for their loads
+# A buffer whose loads see more than 0.16 ns at the slow corner (about 0.11 ns at typical, against
+# sign-off's 0.15 ns) takes the next size up. That is most often a leaf with a macro's clock pin far
+# away, or a level buffer on a long wire, whose slow edge would also slow the leaves below it.
+proc sink_slews {} {
+  set slews [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set slews [get_full_name $pin] [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $slews
+}
+proc worst_sink_slew {net slews} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    if {[dict exists $slews $name]} {
+      set slew [dict get $slews $name]
+    } elseif {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} {
+      set pin [get_pins $name]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    } else {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sink_slew_bound 0.16
+for {set round 0} {$round < 3} {incr round} {
+  set slews [sink_slews]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    if {[worst_sink_slew $output $slews] <= $sink_slew_bound} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    incr resized
+  }
+  puts "sizing round $round: $resized clock buffers sized up"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+
+# Balance the taps against each other
+# The trees below the taps differ in depth with their sink counts, and the BIST gate adds its own
+# delay. One buffer a round goes in at every tap whose latest sink, the macros' BIST clock pins
+# included, arrives a stage or more before the latest of all at the slow corner. A tap nearer than
+# that is left, since its buffer would overshoot and start a chase.
 proc subtree_nets {roots} {
   set names [dict create]
   set queue $roots
@@ -544,21 +629,28 @@ proc subtree_nets {roots} {
   }
   return $names
 }
-proc mean_arrivals {gated_names} {
-  set sums {0 0 0 0}
-  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-    set value [get_property $pin arrival_max_rise]
-    if {![string is double -strict $value]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    set side [expr {$net ne "" && [dict exists $gated_names [get_full_name $net]] ? 1 : 0}]
-    lset sums $side [expr {[lindex $sums $side] + $value}]
-    lset sums [expr {$side + 2}] [expr {[lindex $sums [expr {$side + 2}]] + 1}]
+proc tap_latest {taps} {
+  set owner [dict create]
+  set k 0
+  foreach tap $taps {
+    foreach name [dict keys [subtree_nets [list $tap]]] { dict set owner $name $k }
+    incr k
   }
-  lassign $sums main gated main_count gated_count
-  return [list [expr {$main / max(1, $main_count)}] [expr {$gated / max(1, $gated_count)}]]
+  set latest [lrepeat [llength $taps] ""]
+  set macro_clock_pins [lmap entry $::macro_pins {get_pins [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]}]
+  foreach pin [concat [all_registers -clock [get_clocks core_clk] -clock_pins] $macro_clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    set net [get_nets -quiet -of_objects $pin]
+    if {![string is double -strict $value] || $net eq ""} continue
+    set name [get_full_name $net]
+    if {![dict exists $owner $name]} continue
+    set k [dict get $owner $name]
+    if {[lindex $latest $k] eq "" || $value > [lindex $latest $k 0]} { lset latest $k [list $value [get_full_name $pin]] }
+  }
+  return $latest
 }
-proc delay_taps {nets label} {
-  global dbu block
+proc delay_taps {nets cell} {
+  global dbu
   set delayed {}
   foreach net $nets {
     set loads {}
@@ -567,27 +659,35 @@ proc delay_taps {nets label} {
     }
     lassign [driver_xy $net] x y
     set first [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0]
-    set name clk_balance_${label}_[llength [get_cells -quiet clk_balance_*]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+    set name clk_balance_[llength [get_cells -quiet clk_balance_*]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     lappend delayed [$first getNet]
   }
   return $delayed
 }
-if {[llength $gated_tap_nets]} {
-  # A trunk stage takes 0.11 to 0.17 ns at the slow corner.
-  set stage_delay 0.13
-  for {set round 0} {$round < 8} {incr round} {
-    lassign [mean_arrivals [subtree_nets $gated_tap_nets]] main_mean gated_mean
-    puts [format "balance round %d: mean core clock arrival %.3f ns, gated %.3f ns" $round $main_mean $gated_mean]
-    if {abs($gated_mean - $main_mean) < $stage_delay / 2} break
-    if {$gated_mean > $main_mean} {
-      set tap_nets [delay_taps $tap_nets main]
-    } else {
-      set gated_tap_nets [delay_taps $gated_tap_nets gated]
-    }
-    estimate_parasitics -placement
+set taps [concat $tap_nets $gated_tap_nets]
+set stage_delay 0.12
+for {set round 0} {$round < 12} {incr round} {
+  set latest [tap_latest $taps]
+  set known [lsort -real -index 0 [lsearch -all -inline -not -exact $latest ""]]
+  lassign [lindex $known end] target last_pin
+  set early {}
+  foreach net $taps entry $latest {
+    if {$entry ne "" && $target - [lindex $entry 0] > 0.9 * $stage_delay} { lappend early $net }
   }
+  puts [format "balance round %d: latest tap %.3f ns (%s), earliest %.3f ns, %d taps delayed" $round $target \
+    $last_pin [lindex $known 0 0] [llength $early]]
+  if {$round == 0} {
+    foreach net $taps entry $latest { puts "  tap [$net getName]: $entry" }
+  }
+  if {![llength $early]} break
+  set delayed [delay_taps $early $level_buffer]
+  set taps [lmap net $taps {
+    set k [lsearch -exact $early $net]
+    expr {$k < 0 ? $net : [lindex $delayed $k]}
+  }]
+  estimate_parasitics -placement
 }
 
 # Leave the transmit outputs and their delay cells out of the repair and these figures
