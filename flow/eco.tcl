@@ -4,11 +4,13 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# Hold the routed repair to the sign-off limits, without the flow's tighter slew bound
+# Hold the routed repair to the flow's slew bound
+# Sign-off holds the core clock's data to it, and repair_design reads only the design-wide limit of
+# the repair constraints, not the sign-off constraints' limit on the clock.
 set ::clock_tree_built 1
 load_views
 read_db $results/5_2_route.odb
-read_stage_sdc 0
+read_stage_sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]

@@ -31,6 +31,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Data slew bound
+# Hold the core clock's data to the flow's 0.75 ns repair bound. The bound goes on a clock because
+# OpenSTA takes no pin or instance slew limit. It stays off the other clocks, and off core_clk in
+# shift mode, because their data reaches the output pads, whose pad pins drive the board's 10 pF and
+# keep their Liberty limit. OpenSTA applies the limit to the propagated core_clk tree as well, and
+# repair_design never sees it, so repair keeps the design-wide bound of the repair constraints.
+if {!$shift_mode} {
+  set_max_transition -data_path 0.75 [get_clocks core_clk]
+}
+
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
