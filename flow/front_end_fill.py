@@ -1,6 +1,15 @@
 # Shapinsay-FGX Activ, GatPoly and Metal1 fill
 
+import sys
+
 import klayout.db as db
+
+
+# KLayout ends a script that raises SystemExit with a message with status 0, so a failure exits by hand
+def fail(message):
+    print(message)
+    sys.exit(1)
+
 
 ACTIV_FILLER = (1, 22)
 POLY_FILLER = (5, 22)
@@ -21,9 +30,20 @@ METAL_SPACE = 0.42
 STRIP_LENGTH = 4.8
 STRIP_GAP = 0.6
 
+# Check the arguments
+missing = [name for name in ("input", "output", "top") if not globals().get(name)]
+if missing:
+    fail(f"FAIL front_end_fill: give {', '.join(f'-rd {name}=' for name in missing)}")
+
+# Read the layout
 layout = db.Layout()
-layout.read(input)  # noqa: F821 (set by -rd)
+try:
+    layout.read(input)  # noqa: F821 (set by -rd)
+except RuntimeError as error:
+    fail(f"FAIL front_end_fill: cannot read {input}: {error}")  # noqa: F821
 top_cell = layout.cell(top)  # noqa: F821
+if top_cell is None:
+    fail(f"FAIL front_end_fill: no cell {top} in {input}")  # noqa: F821
 dbu = layout.dbu
 
 
@@ -35,8 +55,10 @@ def um(value):
 seal = db.Region(top_cell.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
 seal.merge()
 if seal.is_empty():
-    raise SystemExit("front_end_fill: no seal ring in the layout")
+    fail("FAIL front_end_fill: no seal ring in the layout")
 inside = seal.holes().sized(-um(KEEP_OUT))
+if inside.is_empty():
+    fail("FAIL front_end_fill: the seal ring encloses no area")
 print(f"front_end_fill: inside the seal ring {inside.area() * dbu * dbu / 1e6:.3f} mm2")
 
 # Keep away from every cell, pads and macros included, by the cells' full extent
@@ -120,3 +142,4 @@ count = sum(instance.size() for instance in top_cell.each_inst() if instance.cel
 print(f"front_end_fill: {count} Metal2 squares, {count * METAL2_SQUARE * METAL2_SQUARE / 1e6:.3f} mm2")
 
 layout.write(output)  # noqa: F821
+print(f"front_end_fill: wrote {output}")  # noqa: F821
