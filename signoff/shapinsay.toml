@@ -1,4 +1,4 @@
-# Shapinsay-FGX sign-off of the base design (release 1.1's layout)
+# Shapinsay-FGX sign-off of the base design
 include = ["signoff/shapinsay.limits.toml", "signoff/shapinsay.common.toml"]
 
 # The flow's results, or another build folder with -D results=...
@@ -9,3 +9,16 @@ results = "build/shapinsay"
 synth = "$results/synth/1_2_yosys.v"
 odb = "$results/final/6_final.odb"
 gds = "$results/final/6_final.gds"
+
+# Release 2.0 targets of the specification
+[[goal]]
+figure = "clock_power_mw"
+max = 11.4
+
+[[goal]]
+figure = "power_mw"
+max = 133.0
+
+[[goal]]
+figure = "ir_drop_mv"
+max = 4.65
