@@ -212,7 +212,7 @@ These figures are the floorplan's own, written to ``reports/floorplan_cells.txt`
 Power grid
 ----------
 
-A ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, surrounds the core 5 um outside it and joins the five VDD and five VSS pads. The ring's north and south sides lie on TopMetal2, as do the straps that the grid generator draws from every pad's supply rails, so on those sides it stops each strap short of the outer ring. The power grid stage then lengthens each VDD strap on TopMetal2 onto the VDD ring, bridges each VSS strap on TopMetal1 under the VDD ring with a TopVia2 onto the VSS ring, and gives every VDD pad a strap of its own. The pad ring check holds that each of the ten core supply pads is joined to its ring through the grid's own shapes. Rows in the channels between macros end at a halo, where the next TopMetal1 strap of the regular pitch often falls inside the halo, so such a row would be fed from one end only. Wherever a rail ends with no tap of its net within 25 um, a short 4 um TopMetal1 strap of that net is placed 10 to 16 um inside the end, across every rail of the run, with the core straps' via stacks down to Metal1 and a TopVia2 where a TopMetal2 strap of the net crosses it. Metal1 rails run along the rows. TopMetal1 straps run north and TopMetal2 straps east, each 4 um wide, one VDD and one VSS strap every 100 um. The flat macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4) are crossed by 2 um Metal5 straps every 20 um, which the core's TopMetal1 straps join. Over the upright macros, whose Metal4 pins now run east, 4 um TopMetal1 straps every 40 um join the pins by stacked vias.
+A ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, surrounds the core 5 um outside it and joins the five VDD and five VSS pads. The ring's north and south sides lie on TopMetal2, as do the straps that the grid generator draws from every pad's supply rails, so on those sides it stops each strap short of the outer ring. The power grid stage then lengthens each VDD strap on TopMetal2 onto the VDD ring, bridges each VSS strap on TopMetal1 under the VDD ring with a TopVia2 onto the VSS ring, and gives every VDD pad a strap of its own. The pad ring check holds that each of the ten core supply pads is joined to its ring through the grid's own shapes. Rows in the channels between macros end at a halo, where the next TopMetal1 strap of the regular pitch often falls inside the halo, so such a row would be fed from one end only. Wherever a rail ends with no tap of its net within 25 um, a short 4 um TopMetal1 strap of that net is placed 10 to 16 um inside the end, across every rail of the run, with the core straps' via stacks down to Metal1 and a TopVia2 where a TopMetal2 strap of the net crosses it. Metal1 rails run along the rows. TopMetal1 straps run north and TopMetal2 straps east, each 4 um wide, one VDD and one VSS strap every 100 um. Beside each of them, 25 um away, the grid stage draws a second 4 um strap of the same net (``flow/pdn_straps.tcl``), so each rail has a strap every 50 um on both top metals. A second strap is cut short wherever it would come within the layer's spacing of a shape that it does not overlap, its own net's included, and 5 um from lines over 5 um wide. A TopVia2 joins it to each top-metal shape of its net that it crosses, only where the grid already has a via of exactly that crossing's size and no via lies within 2 um, because a via beside or on top of another breaks TV2.a and TV2.b at the rings and the pad straps. A second strap that no via ties to the grid is taken out again. The stage reports 62 straps and 1,048 TopVia2, and 32 crossings without a via. The flat macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4) are crossed by 2 um Metal5 straps every 20 um, which the core's TopMetal1 straps join. Over the upright macros, whose Metal4 pins now run east, 4 um TopMetal1 straps every 40 um join the pins by stacked vias.
 
 Rule TM2.bR requires 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um. The ring keeps exactly 5 um, and the straps stay at 4 um wide.
 
@@ -237,7 +237,7 @@ The straps are sized for the static drop at about 76 mW, which is 63 mA from 1.2
      -
      - about 6.8 mV (0.57%)
 
-That leaves a margin of about three to the limit for current that gathers in the channels and macros. The estimate must be confirmed by sign-off's own IR analysis on the routed layout.
+That leaves a margin of about three to the limit for current that gathers in the channels and macros, before the second straps, which halve the strap pitch. The estimate must be confirmed by sign-off's own IR analysis on the routed layout, which feeds each rail at the five pads that the package bonds (``[power] sources`` in ``signoff/shapinsay.common.toml``, printed by ``scripts/power_sources.tcl``). Without them the drop check would feed each rail at its one chip-pin shape on a pad, because the flow keeps one shape a chip pin for the router.
 
 Scan
 ----
@@ -255,9 +255,15 @@ Clock tree, routing and finishing
 
 Before global placement, each macro gets its own buffers on the BIST control nets, one for each run of up to eight neighbouring pins (the kit's fanout limit), and every macro read register is moved beside its read pin. These cells are held in place while global placement runs, because its timing-driven passes keep the buffers that they add, and they are legalized with the rest afterwards. After scan stitching, each scan output multiplexer, its scan gate and any buffer ahead of the pad are moved to the core edge at their ``tx_data`` pad, because in shift mode the gate drives the pad's net, which the functional repairs see as a constant. After the design repair, every macro input pin whose net's driver lies more than 100 um away gets a buffer beside it, up to eight pins a buffer, and every tie cell that holds a macro pin is moved beside that pin, because global placement leaves ties hundreds of microns away and their nets then crowd the macros' pin faces.
 
-Every repair stage holds data transitions to 0.75 ns, about a tenth of the core period, through the flow's own constraints (``flow/shapinsay_repair.sdc``), well under the Liberty's 2.5 ns. Without that bound one ``nand4_1`` drove a word-wide select at 2.24 ns and the datapath reset reached its registers at 1.37 ns. The sign-off modes keep the Liberty limits, because the bond pad pins that face the board's 10 pF cannot meet the bound. The nets from the pads to the chip's pins are kept out of every repair.
+Every repair stage holds data transitions to 0.75 ns, about a tenth of the core period, through the flow's own constraints (``flow/shapinsay_repair.sdc``), well under the Liberty's 2.5 ns. Without that bound one ``nand4_1`` drove a word-wide select at 2.24 ns and the datapath reset reached its registers at 1.37 ns. The functional and BIST sign-off modes hold the core clock's data to the same bound (``set_max_transition -data_path`` in ``flow/shapinsay_common.sdc``), because no data path of that clock reaches a board-facing pad pin. The line, SPI and forwarded clocks and the shift mode keep the Liberty limits, because their data reaches the output pads, whose pins face the board's 10 pF and cannot meet the bound. The design repair reads only a design-wide limit, so the routed repair also reads the repair constraints. The nets from the pads to the chip's pins are kept out of every repair.
 
-The clock tree stage builds the core clock's trunk from the pad to a hub and from the hub to eight taps, each branch with the same number of ``sg13g2_buf_16`` stages. The BIST clock gate sits beside the hub and drives one buffer beside it, and that buffer a trunk of its own to four taps among its registers and the macros' BIST clock pins, so that the gated branches count as many stages as the main ones. Once the trees are built, buffers go in at every tap of the side whose mean arrival at the slow corner is earlier, one a round, until the two means agree within half a stage (about 65 ps), because the gate's own delay and the smaller gated trees otherwise leave the BIST registers late. The macros' clock pins are hung on the nearest leaf with room, and every register or macro clock pin more than 120 um from its net's driver gets a buffer of its own among its neighbours, which keeps long leaf nets from breaking the clock slew limit. Any clock net with more than 8 loads is split into groups of 8, and each transmit output is delayed by one ``sg13g2_dlygate4sd3_1``. The stage then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes. The hold cells of the test modes are marked ``dont_touch``, because a later functional repair had resized a shift-mode delay cell on a scan input into a buffer and lost 0.33 ns of shift hold. Far clock sinks are grouped until every sink lies within 120 um of its group's buffer.
+The clock tree stage builds the core clock's trunk from the pad to a hub and from the hub to eight taps, each branch with the same number of ``sg13g2_buf_16`` stages about 300 um apart. The BIST clock gate sits beside the hub and takes the hub buffer's input, so that the hub drives exactly the eight branches and needs no split stage. The gate drives one buffer beside it, and that buffer a trunk of its own to four taps among its registers and the macros' BIST clock pins, so that the gated branches count as many stages as the main ones.
+
+The trees below the taps are sized for power, because the clock network drew 22.9 mW of the core's 71.3 mW in release 1.2, 22.4 mW of it in ``sg13g2_buf_16`` cells. The tree builder takes ``sg13g2_buf_2`` for the leaves, which drive a cluster of at most eight registers within 60 um, ``sg13g2_buf_4`` for the levels and ``sg13g2_buf_8`` at each tap's root, and adds no dummy loads. A buffer whose loads see more than 0.16 ns of slew at the slow corner then takes the next size up (about 0.11 ns at the typical corner, against the clock slew limit of 0.15 ns there). That is most often a leaf with a macro clock pin far from it, or a level buffer on a long wire. The line clock's tree is sized up to ``sg13g2_buf_8`` throughout, because the receive inputs are timed against it at their registers with no hold margin to spare at the fast corner, and with the small buffers it arrived 0.2 ns later there. Hold repair then stopped on the receive pads' kept nets (RSZ-3009). The tree builder cannot run a second time in one session (CTS-0065), so the built tree's buffers are swapped.
+
+Once the trees are sized, the taps are balanced against each other. The trees differ in depth with their sink counts (240 to 525 registers a tap), and the gate adds its own delay, so one ``sg13g2_buf_4`` a round goes in at every tap whose latest sink, the macros' BIST clock pins included, arrives a stage (0.12 ns) or more before the latest of all at the slow corner. A tap nearer than that is left alone, because its buffer would overshoot and start a chase. The macros' clock pins are hung on the nearest leaf with room, and every register or macro clock pin more than 120 um from its net's driver gets a buffer of its own among its neighbours, which keeps long leaf nets from breaking the clock slew limit. Any clock net with more than 8 loads is split into groups of 8, and each transmit output is delayed by one ``sg13g2_dlygate4sd3_1``. The stage then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes. The hold cells of the test modes are marked ``dont_touch``, because a later functional repair had resized a shift-mode delay cell on a scan input into a buffer and lost 0.33 ns of shift hold. Far clock sinks are grouped until every sink lies within 120 um of its group's buffer.
+
+``make clock-network`` (``scripts/clock_network.tcl``) reports the clock network of any stage's database by tree and level at the typical corner: buffers by size, sinks a buffer, pin and wire capacitance and power, with the workload's activity when you give sign-off's activity file. ``scripts/clock_power_plan.py`` gives the planned tree's power from the Liberty before a run.
 
 Placement, the tree and global routing repair setup with 0.15 ns of margin. On release 1.0's worst path the routed repair's estimate read +0.093 ns and the extraction -0.030 ns, a gap of 0.123 ns, and most of it came from the long, heavily loaded select net that the slew bound now splits. Global routing repairs with 10% of each slew and capacitance limit in hand and 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. The design repair runs twice there, since its fanout repair can leave a new buffer of its own over the slew limit (a ``buf_1`` in the reset tree at 1.5 ns on the first layout of this flow). ``scripts/estimate_gap.tcl`` writes the slew of every macro input pin at global routing or after extraction. On that layout the extracted slew was 0.90 to 0.99 times the estimate in the median of each pin class, but up to 1.6 to 3.2 times on single pins whose driver lay hundreds of microns away, which is why those pins now get buffers at placement rather than a larger margin. Legalizing the antenna diodes moves cells and reroutes their nets, so the repair runs once more after the diodes, and the diodes of what it adds follow. Detailed routing runs up to four antenna rounds.
 
@@ -270,16 +276,10 @@ Sign-off extracts the routed wires once with the kit's rules and scales capacita
 
 The finishing stage streams the GDS, adds the kit's seal ring and metal fill (without its Activ and GatPoly step), and then fills in tiles of its own (``flow/front_end_fill.py``): Activ squares with 3 um GatPoly bars clear of every cell, Metal1 rectangles of at most 4.8 um between the rails of the fill cells, and 1 um Metal2 squares wherever Metal2 leaves room over the logic. The kit's density rules are then run on the result.
 
-IR ECO
-------
+Release 1.2
+-----------
 
-Release 1.2 is the base design of release 1.1 with a metal-only change to the power grid. ``make ir-eco`` reads the base's final database (``build/shapinsay/final/6_final.odb``) and writes its result to ``build/shapinsay/ir_eco/``, and ``eco/ir_eco.tcl`` changes nothing but supply metal. Every TopMetal1 and TopMetal2 strap of the core grid gets a second 4 um strap of its net 25 um beside it, cut short wherever it would come within the layer's spacing of another net's shape, so that each rail has a strap every 50 um on both top metals instead of every 100 um. A new strap keeps the layer's spacing from every shape that it does not overlap, its own net's included. A TopVia2 joins it to each top-metal shape of its net that it crosses, where the grid already has a via of exactly that crossing's size and no via lies within 2 um, because a via beside or on top of another breaks TV2.a and TV2.b at the rings and the pad straps. A strap that no via ties to the grid is taken out again. *Shapinsay-FGX release record*, Release 1.2, gives the counts. No strap is wider than 4 um, so rule TM2.bR holds, and ``make check-tm2-br`` measures it on the ECO's GDS.
-
-The new metal lies on TopMetal1, TopVia2 and TopMetal2, where no signal is routed, so no signal net is rerouted and no cell is added, removed, moved or resized. The script records every cell's master, place, orientation and status before the change and stops if any of them differs afterwards. It then runs the base's finishing stage (``flow/finish.tcl``) in the ECO's folder, which writes the final database, DEF, netlist and parasitics and streams a GDS with seal ring and fill. The metal fill of the layers that the ECO leaves alone comes out as the base's. The finishing stage keeps its own Activ and GatPoly fill clear of every instance, and the new TopVia2s are via cells in the GDS, so ``eco/base_fill.py`` puts the base's fill tiles back in the ECO's GDS. ``make eco-compare`` (``scripts/eco_compare.py``) then compares the two GDS files layer by layer, fill included, fails if any layer outside TopMetal1, TopVia2 and TopMetal2 differs, and draws the changed region.
-
-The script can also put via stacks from the Metal1 rails up to the new TopMetal1 straps inside named regions, and then reroutes the signal nets that the stacks block (``eco/blocked_nets.py`` finds them in the base's DEF). Release 1.2 uses no such region. Stacks along ``u_abuf1``'s south edge lowered the VSS map by another 0.6 mV, but the detour of one rerouted pad net, ``rx_data_core[8]``, broke its antenna ratio, and the ECO may not add a diode. *Shapinsay-FGX release record*, Release 1.2, gives the diagnosis and the three attempts.
-
-The ECO has its own sign-off configuration, ``signoff/shapinsay_ir_eco.toml``, which includes the locked limits and the settings that it shares with the base (``signoff/shapinsay.common.toml``). Its ``[frozen]`` table takes the base's final database as the start and keeps the netlist, the clock tree, the ports, the pins, the outline, the placement and the base layers. Its goal bounds the static drop to 5.50 mV, 10% below the base's 6.116 mV. Both configurations feed each rail at the five pads that the package bonds (``[power] sources``, printed by ``scripts/power_sources.tcl``). Without them the drop check feeds each rail at its one chip-pin shape on a pad, because the flow keeps one shape a chip pin for the router. ``make signoff`` signs off the base and the ECO, each followed by the own checks on its own views, and ``make -j2 signoff`` runs the two side by side.
+Release 1.2 was release 1.1's layout with the second top-metal straps added by a metal-only ECO, which had its own stage and sign-off configuration. The grid stage now draws the same straps, shape for shape, so the flow has no ECO stage. To rebuild release 1.2, check out its commit (``b25a280``) and run ``make -j2 signoff NUM_CORES=8``, which builds the base, applies the ECO and signs off both. Release 1.1 is rebuilt from the same commit by ``make signoff-base NUM_CORES=8``.
 
 Own checks
 ----------
@@ -315,7 +315,7 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
      - no chip output is unknown after ``rst_n`` in an Icarus run of the final netlist
    * - ``make ir-map``
      - ``scripts/ir_map.sh``
-     - static drop at 1.25 times the power-virus power at most 2% per rail, and at most the IR ECO's targets (``IR_MAP_GOALS``) when given, with each hot spot, the current drawn near it and its grid path
+     - static drop at 1.25 times the power-virus power at most 2% per rail, and at most a goal per rail (``IR_MAP_GOALS``, which ``make signoff`` sets to release 2.0's 4.28 mV on VDD and 5.83 mV on VSS), with each hot spot, the current drawn near it and its grid path
    * - ``make virus-report``
      - ``scripts/virus_report.sh``
      - the workload toggles every driven macro port group and every unit, annotates at least 95% of the pins and runs at most 50,000 core cycles, with power per unit at the typical corner
@@ -328,8 +328,5 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
    * - ``make views``
      - ``scripts/views_readback.sh``
      - every hand-off view is read back and agrees with the others in pins, size and corners
-   * - ``make eco-compare``
-     - ``scripts/eco_compare.py``
-     - the IR ECO's GDS differs from the base's on TopMetal1, TopVia2 and TopMetal2 alone, fill included
 
 The SDC sets no ``set_max_transition -clock_path``, so clock slew is held by Liberty's limits in the sign-off command's electrical check and has no script of its own.

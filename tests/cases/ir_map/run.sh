@@ -4,13 +4,18 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 case_dir=tests/cases/ir_map
 work=build/tests/ir_map
-placed=build/shapinsay/3_place.odb
+placed=${IR_MAP_PLACED:-build/shapinsay/3_place.odb}
 mkdir -p "$work"
 
 if [ ! -f "$placed" ]; then
     echo "FAIL: $placed is missing; run make place first"
     exit 1
 fi
+
+# Hold both maps to the release goals of make signoff
+# With the grid's second straps, a copy fed at one pad pair stays under the 2% limit, so the limit
+# alone no longer trips on it.
+export IR_MAP_GOALS="VDD=4.28 VSS=5.83"
 
 # Map the placed design, which must pass and gives the activity for the copy
 echo "mapping the placed design (about five minutes)"
@@ -38,8 +43,9 @@ if IR_MAP_OUT=$work/one_pad_pair scripts/ir_map.sh --saif "$work/placed/workload
     exit 1
 fi
 grep -E '^(pass|FAIL): ' "$work/one_pad_pair.log"
+grep -E 'worst drop' "$work/one_pad_pair/ir_map.log" || true
 if ! grep -q '^FAIL: a rail is over the limit' "$work/one_pad_pair.log"; then
     echo "FAIL: the check stopped for another reason (see $work/one_pad_pair.log)"
     exit 1
 fi
-echo "pass: the copy fed at one pad pair fails with a rail over the limit"
+echo "pass: the copy fed at one pad pair fails with a rail over its goal"
