@@ -100,11 +100,12 @@ drt: $(RESULTS_DIR)/5_2_route.odb
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/drt.sha $(RESULTS_DIR)/5_1_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# Repair on the extracted wires of the routed database
+# Repair on the extracted wires of the routed database, in the functional mode, then hold in shift mode
 eco: $(RESULTS_DIR)/5_3_eco.odb
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha $(RESULTS_DIR)/5_2_route.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_extract.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	ECO_OUTPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	ECO_MODE=shift ECO_INPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
 
 finish: $(RESULTS_DIR)/final/6_final.gds
 $(RESULTS_DIR)/final/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_3_eco.odb

@@ -4,13 +4,23 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
+# Read one mode's database and constraints
+# The functional pass reads the routed database and the shift pass the functional pass's result,
+# each with its own extraction, because OpenSTA keeps one set of constraints a session.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+set ::clock_tree_built 1
+load_views
+read_db $results/$input.odb
+
 # Hold the routed repair to the flow's slew bound
 # Sign-off holds the core clock's data to it, and repair_design reads only the design-wide limit of
 # the repair constraints, not the sign-off constraints' limit on the clock.
-set ::clock_tree_built 1
-load_views
-read_db $results/5_2_route.odb
-read_stage_sdc
+read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_$mode.sdc
+keep_pad_nets
+read_sdc $::env(PROJECT_ROOT)/flow/shapinsay_repair.sdc
+source $::env(PROJECT_ROOT)/flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
@@ -18,13 +28,14 @@ set_routing_resources
 
 # Time the routed wires as sign-off does
 foreach scene {slow fast} {
-  read_spef -corner $scene $results/5_2_route_$scene.spef
+  read_spef -corner $scene $results/${input}_$scene.spef
 }
 
 # Leave the transmit outputs and their delay cells out of repair
 # With both corners loaded, the forwarded clock's latency mixes them, and the clock report judges
-# them one corner a session.
-set_false_path -to [get_ports {tx_data[*] tx_frame}]
+# them one corner a session. In shift mode the data outputs are scan outputs and stay in.
+set tx_outputs [get_ports [expr {$mode eq "shift" ? "tx_frame" : "tx_data[*] tx_frame"}]]
+set_false_path -to $tx_outputs
 set tx_delays [get_cells -quiet tx_delay_*]
 if {[llength $tx_delays]} {
   set_dont_touch $tx_delays
@@ -140,14 +151,38 @@ proc drop_changed_wires {before} {
 # Buffers that setup repair added here took new wires that detoured through the routed channels,
 # and the extracted setup came out worse than before, so the setup repair only resizes cells and
 # swaps pins. Buffers go in only where a slew or capacitance limit fails, and hold repair adds them
-# only where hold fails.
+# only where hold fails. The shift pass repairs hold alone.
 set before [places]
 remove_fillers
 global_route -start_incremental
 set start [clock seconds]
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+if {$mode eq "func"} {
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+} else {
+  # Delay each hold miss of the test mode at its endpoint
+  # Here repair_timing stops on the receive pads' nets (RSZ-3009), where the scan chains start, so
+  # every endpoint within the margin takes a delay cell ahead of its pin instead.
+  set dbu [$block getDbUnitsPerMicron]
+  set delayed 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0.05] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      puts [format "%s hold: port %s left at a slack of %.3f ns" $mode [get_full_name $pin] [get_property $path slack]]
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set name ${mode}_hold_$delayed
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list [get_full_name $pin]] -buffer_name $name \
+      -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "%s: %s took a delay cell for a hold slack of %.3f ns" $name [get_full_name $pin] [get_property $path slack]]
+    incr delayed
+  }
+  puts "$mode hold: $delayed endpoints delayed"
+}
 puts "repair on the routed wires took [expr {[clock seconds] - $start}] s"
 set summary [concat $summary [report_slacks "after repair, estimated"]]
 lappend summary "slew and capacitance misses after repair, estimated: [electrical_count]"
@@ -155,15 +190,15 @@ legalize_changes $before
 lassign [drop_changed_wires $before] changed rerouted
 puts "repair changed $changed cells, rerouting $rerouted nets"
 lappend summary "cells added or moved by the repair: $changed, nets rerouted: $rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$output.rpt
 
 # Route the changed nets on the router's pinned 8 threads
 set_thread_count 8
 proc route {label} {
-  global reports results
+  global reports results output
   set start [clock seconds]
-  if {[catch {detailed_route -output_drc $reports/5_3_eco_drc_$label.rpt -drc_report_iter_step 10 -verbose 1} message]} {
-    save_stage $results/5_3_eco_failed.odb
+  if {[catch {detailed_route -output_drc $reports/${output}_drc_$label.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+    save_stage $results/${output}_failed.odb
     utl::error FLW 96 "eco: detailed routing ($label) stopped: $message"
   }
   puts "detailed routing ($label) took [expr {[clock seconds] - $start}] s"
@@ -176,8 +211,8 @@ proc violation_count {file} {
   return $count
 }
 route first
-set violations [violation_count $reports/5_3_eco_drc_first.rpt]
-set antennas [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
+set violations [violation_count $reports/${output}_drc_first.rpt]
+set antennas [check_antennas -report_file $reports/${output}_antennas.rpt]
 
 # Repair the antennas of the rerouted nets
 # The router's wires are the source here, so each round takes one iteration.
@@ -192,40 +227,46 @@ while {$antennas > 0 && $round < 3} {
   puts "antenna round $round: $changed cells added or moved, rerouting $rerouted nets"
   global_route -end_incremental
   route antenna_$round
-  set violations [violation_count $reports/5_3_eco_drc_antenna_$round.rpt]
-  set antennas [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
+  set violations [violation_count $reports/${output}_drc_antenna_$round.rpt]
+  set antennas [check_antennas -report_file $reports/${output}_antennas.rpt]
 }
 lappend summary "router violations: $violations, nets over the antenna ratio: $antennas, antenna rounds: $round"
 
 # Fill the rows again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_placement -verbose -report_file_name $reports/5_3_eco_check.rpt
+check_placement -verbose -report_file_name $reports/${output}_check.rpt
 
-set file [open $reports/5_3_eco.rpt w]
+set file [open $reports/$output.rpt w]
 foreach line $summary { puts $file $line }
 close $file
 foreach line $summary { puts $line }
 if {$violations} {
-  utl::error FLW 95 "eco: $violations router violations are left, see $reports/5_3_eco_drc_*.rpt"
+  utl::error FLW 95 "eco: $violations router violations are left, see $reports/${output}_drc_*.rpt"
 }
-save_stage $results/5_3_eco.odb
+save_stage $results/$output.odb
 
-# Keep the routed database if the repair made the extracted timing worse
-extract_corners $results/5_3_eco
-set_false_path -to [get_ports {tx_data[*] tx_frame}]
+# Keep the input database if the repair left a negative slack
+# The repair is taken even where it costs setup, because it alone mends the sign-off slew bound on
+# the core clock's data, which the routed database can miss.
+extract_corners $results/$output
+set_false_path -to $tx_outputs
 set after [report_slacks "routed, after repair"]
 set before_setup [lindex [regexp -inline {setup wns (\S+)} [lindex $summary 0]] 1]
 set after_setup [lindex [regexp -inline {setup wns (\S+)} [lindex $after 0]] 1]
-set after_hold [lindex [regexp -inline {hold wns (\S+)} [lindex $after 1]] 1]
-set file [open $reports/5_3_eco.rpt a]
+set after_hold [tcl::mathfunc::min {*}[lmap line $after {lindex [regexp -inline {hold wns (\S+)} $line] 1}]]
+set file [open $reports/$output.rpt a]
 foreach line $after { puts $file $line }
-if {$after_setup < $before_setup || $after_hold < 0} {
-  # Date the copy now, because file copy keeps the routed database's older time and make would
-  # then run this stage again at every call
-  file copy -force $results/5_2_route.odb $results/5_3_eco.odb
-  file mtime $results/5_3_eco.odb [clock seconds]
-  puts $file "the repair made setup $after_setup ns against $before_setup ns before it, so 5_3_eco.odb is the routed database unchanged"
-  puts "eco: kept the routed database, since the repair gave setup $after_setup ns against $before_setup ns"
+if {$after_setup < 0 || $after_hold < 0} {
+  # Date the copies now, because file copy keeps the input's older time and make would then run
+  # this stage again at every call
+  foreach suffix {.odb .spef _slow.spef _fast.spef} {
+    file copy -force $results/$input$suffix $results/$output$suffix
+    file mtime $results/$output$suffix [clock seconds]
+  }
+  puts $file "the repair left setup $after_setup ns and hold $after_hold ns, so $output.odb is $input.odb unchanged"
+  puts "eco: kept $input.odb, since the repair left setup $after_setup ns and hold $after_hold ns (setup $before_setup ns before it)"
+} else {
+  puts "eco: took the repair, setup $after_setup ns against $before_setup ns before it, hold $after_hold ns"
 }
 close $file
