@@ -100,12 +100,16 @@ drt: $(RESULTS_DIR)/5_2_route.odb
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/drt.sha $(RESULTS_DIR)/5_1_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# Repair on the extracted wires of the routed database, in the functional mode, then hold in shift mode
+# Repair on the extracted wires of the routed database
+# The functional repair runs twice, because the fanout buffers of the first pass, which counts
+# antenna diodes as loads, are sized on estimated wires, and their routed nets then broke the
+# slew bound by up to 0.8 ns. Hold is then repaired in shift mode.
 eco: $(RESULTS_DIR)/5_3_eco.odb
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha $(RESULTS_DIR)/5_2_route.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_extract.log
 	ECO_OUTPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
-	ECO_MODE=shift ECO_INPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
+	ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco_func_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_2.log
+	ECO_MODE=shift ECO_INPUT=5_3_eco_func_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
 
 finish: $(RESULTS_DIR)/final/6_final.gds
 $(RESULTS_DIR)/final/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_3_eco.odb
