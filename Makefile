@@ -76,7 +76,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha $(RESULTS_DIR)/2_pdn.odb
 $(eval $(call stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,grt,$(RESULTS_DIR)/4_cts.odb flow/grt.tcl flow/grt_repair.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,drt,$(RESULTS_DIR)/5_1_grt.odb flow/drt.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_misses.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,finish,$(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
 
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -101,15 +101,21 @@ $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/drt.sha $(RESULTS_DIR)/5_1_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # Repair on the extracted wires of the routed database
-# The functional repair runs twice, because the fanout buffers of the first pass, which counts
-# antenna diodes as loads, are sized on estimated wires, and their routed nets then broke the
-# slew bound by up to 0.8 ns. Hold is then repaired in shift mode.
+# The functional repair runs three times, each on the extraction of the one before, because each
+# pass counts antenna diodes as loads and splits their nets with fanout buffers sized on estimated
+# wires, whose routed nets then broke the slew bound by up to 0.8 ns. The last pass also sizes up
+# the drivers of the misses that the sign-off constraints still find, since the design repair
+# leaves some, and with more slew in hand it stopped on a kept hold cell (RSZ-3006). Hold is then
+# repaired in shift mode.
 eco: $(RESULTS_DIR)/5_3_eco.odb
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha $(RESULTS_DIR)/5_2_route.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_extract.log
 	ECO_OUTPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 	ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco_func_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_2.log
-	ECO_MODE=shift ECO_INPUT=5_3_eco_func_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
+	ECO_INPUT=5_3_eco_func_2 $(OPENROAD) flow/slew_misses.tcl 2>&1 | tee $(LOGS)/5_3_eco_slew_misses.log
+	ECO_INPUT=5_3_eco_func_2 ECO_OUTPUT=5_3_eco_func_3 ECO_SIZE_MISSES=$(RESULTS_DIR)/5_3_eco_func_2_slew_misses.txt \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_3.log
+	ECO_MODE=shift ECO_INPUT=5_3_eco_func_3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
 
 finish: $(RESULTS_DIR)/final/6_final.gds
 $(RESULTS_DIR)/final/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_3_eco.odb

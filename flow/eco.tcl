@@ -31,6 +31,15 @@ foreach scene {slow fast} {
   read_spef -corner $scene $results/${input}_$scene.spef
 }
 
+# Read the slew misses of the mode's own constraints, listed by flow/slew_misses.tcl
+set misses {}
+if {[info exists ::env(ECO_SIZE_MISSES)]} {
+  set stream [open $::env(ECO_SIZE_MISSES)]
+  set misses [split [string trim [read $stream]] \n]
+  close $stream
+  puts "slew misses of the $mode constraints before repair: [llength $misses]"
+}
+
 # Leave the transmit outputs and their delay cells out of repair
 # With both corners loaded, the forwarded clock's latency mixes them, and the clock report judges
 # them one corner a session. In shift mode the data outputs are scan outputs and stay in.
@@ -158,6 +167,29 @@ global_route -start_incremental
 set start [clock seconds]
 if {$mode eq "func"} {
   repair_design -slew_margin 5 -cap_margin 5
+
+  # Size up the drivers of the listed misses
+  # The design repair leaves a few nets of weak scan flops over the bound (RSZ-0034 with no change),
+  # so each of their drivers takes the next drive strength of its cell.
+  set sized [dict create]
+  foreach name $misses {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $name]]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $sized [$inst getName]] || ![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+      foreach next {2 4 8 16} {
+        set master [[ord::get_db] findMaster ${base}_$next]
+        if {$next > $size && $master ne "NULL"} {
+          dict set sized [$inst getName] [[$inst getMaster] getName]
+          puts "sized [$inst getName] from [[$inst getMaster] getName] to ${base}_$next for $name"
+          $inst swapMaster $master
+          break
+        }
+      }
+    }
+  }
+  puts "drivers of slew misses sized up: [dict size $sized]"
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 } else {
