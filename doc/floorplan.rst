@@ -267,7 +267,7 @@ Once the trees are sized, the taps are balanced against each other. The trees di
 
 Placement, the tree and global routing repair setup with 0.15 ns of margin. On release 1.0's worst path the routed repair's estimate read +0.093 ns and the extraction -0.030 ns, a gap of 0.123 ns, and most of it came from the long, heavily loaded select net that the slew bound now splits. Global routing repairs with 10% of each slew and capacitance limit in hand and 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. The design repair runs twice there, since its fanout repair can leave a new buffer of its own over the slew limit (a ``buf_1`` in the reset tree at 1.5 ns on the first layout of this flow). ``scripts/estimate_gap.tcl`` writes the slew of every macro input pin at global routing or after extraction. On that layout the extracted slew was 0.90 to 0.99 times the estimate in the median of each pin class, but up to 1.6 to 3.2 times on single pins whose driver lay hundreds of microns away, which is why those pins now get buffers at placement rather than a larger margin. Legalizing the antenna diodes moves cells and reroutes their nets, so the repair runs once more after the diodes, and the diodes of what it adds follow. Detailed routing runs up to four antenna rounds.
 
-The repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts in a session of its own and reads the parasitics as sign-off does. It resizes cells and swaps pins for setup, and adds hold buffers only where hold fails. It legalizes the changed cells with their neighbours within 15 um, reroutes their nets and the nets of the cells beside them in the row, repairs antennas, and keeps its input database unchanged if the extracted setup or hold came out negative. A repair that costs setup but leaves both slacks non-negative is taken, because only this repair mends the core clock's sign-off slew bound on the routed wires. Buffers added at this point for setup took detours through the routed channels and made setup worse, so the stage adds buffers only where the design repair finds a slew or capacitance miss, and resizes for setup. The functional repair runs three times, each pass on the extraction of the one before. The first pass counts antenna diodes as loads, so it splits their nets with fanout buffers, which it sizes on estimated wires, and on the first candidate of release 2.0 one of the routed nets then reached 1.55 ns of slew at slow. The third functional pass also sizes up, to the next drive strength of its cell, the driver of every pin that the sign-off constraints alone still find over a slew limit off the pads (``flow/slew_misses.tcl`` lists them in a session without the repair bound), because the design repair leaves a few such nets of weak drivers. A last pass then reads the functional result with the shift-mode constraints and its own extraction, and gives every shift-mode endpoint within 0.05 ns of a hold miss a ``sg13g2_dlygate4sd3_1`` ahead of its pin. ``repair_timing`` stops there on the receive pads' nets (RSZ-3009), where the scan chains start.
+The repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts in a session of its own and reads the parasitics as sign-off does. It resizes cells and swaps pins for setup, and adds hold buffers only where hold fails. It legalizes the changed cells with their neighbours within 15 um, reroutes their nets and the nets of the cells beside them in the row, repairs antennas, and keeps its input database unchanged if the extracted setup or hold came out negative. A repair that costs setup but leaves both slacks non-negative is taken, because only this repair mends the core clock's sign-off slew bound on the routed wires. Buffers added at this point for setup took detours through the routed channels and made setup worse, so the stage adds buffers only where the design repair finds a slew or capacitance miss, and resizes for setup. The functional repair runs three times, each pass on the extraction of the one before. The first pass counts antenna diodes as loads, so it splits their nets with fanout buffers, which it sizes on estimated wires, and on the first candidate of release 2.0 one of the routed nets then reached 1.55 ns of slew at slow. The third functional pass also sizes up, to the next drive strength of its cell, the driver of every pin that the sign-off constraints alone still find over a slew limit off the pads (``flow/slew_misses.tcl`` lists them in a session without the repair bound), because the design repair leaves a few such nets of weak drivers. A driver whose cell has no larger size (a ``sg13g2_sdfrbpq_2`` on the candidate) gets a ``sg13g2_buf_8`` beside it that takes all its loads. A last pass then reads the functional result with the shift-mode constraints and its own extraction, and gives every shift-mode endpoint within 0.05 ns of a hold miss a ``sg13g2_dlygate4sd3_1`` ahead of its pin. ``repair_timing`` stops there on the receive pads' nets (RSZ-3009), where the scan chains start.
 
 Timing correlation
 ~~~~~~~~~~~~~~~~~~

@@ -169,27 +169,49 @@ if {$mode eq "func"} {
   repair_design -slew_margin 5 -cap_margin 5
 
   # Size up the drivers of the listed misses
-  # The design repair leaves a few nets of weak scan flops over the bound (RSZ-0034 with no change),
-  # so each of their drivers takes the next drive strength of its cell.
+  # The design repair leaves a few nets of weak drivers over the bound (RSZ-0034 with no change), so
+  # each of their drivers takes the next drive strength of its cell. A driver that has none left
+  # takes a buffer beside it that drives all its loads.
+  set dbu [$block getDbUnitsPerMicron]
   set sized [dict create]
+  set buffered 0
+  set drivers {}
   foreach name $misses {
     set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $name]]]
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {[dict exists $sized [$inst getName]] || ![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
-      foreach next {2 4 8 16} {
-        set master [[ord::get_db] findMaster ${base}_$next]
-        if {$next > $size && $master ne "NULL"} {
-          dict set sized [$inst getName] [[$inst getMaster] getName]
-          puts "sized [$inst getName] from [[$inst getMaster] getName] to ${base}_$next for $name"
-          $inst swapMaster $master
-          break
-        }
-      }
+      if {[lsearch -exact [lmap entry $drivers {lindex $entry 0}] $inst] < 0} { lappend drivers [list $inst $net $name] }
     }
   }
-  puts "drivers of slew misses sized up: [dict size $sized]"
+  foreach entry $drivers {
+    lassign $entry inst net name
+    if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+    dict set sized [$inst getName] [[$inst getMaster] getName]
+    set larger ""
+    foreach next {2 4 8 16} {
+      if {$next > $size && [[ord::get_db] findMaster ${base}_$next] ne "NULL"} {
+        set larger ${base}_$next
+        break
+      }
+    }
+    if {$larger ne ""} {
+      puts "sized [$inst getName] from [[$inst getMaster] getName] to $larger for $name"
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      continue
+    }
+    set loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {get_full_name $pin}]
+    lassign [$inst getLocation] x y
+    set buffer slew_buffer_$buffered
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]} message]} {
+      puts "could not buffer [get_full_name $net] for $name: $message"
+      continue
+    }
+    puts "buffered [get_full_name $net] beside [$inst getName] ([[$inst getMaster] getName]) for $name"
+    incr buffered
+  }
+  puts "drivers of slew misses sized up or buffered: [dict size $sized], buffers $buffered"
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 } else {
