@@ -45,3 +45,8 @@ release_1_1 (d8eb21a),signoff (OPEN on the routing tool: row alone),0.312,0,0.04
 release_1_2 (b25a280),base signoff (OPEN on the routing tool: row alone),0.312,0,0.043 (fast),0,0,420903
 release_1_2 (b25a280),ir_eco finish (extracted),0.312,0,0.184,0,0,not measured
 release_1_2 (b25a280),ir_eco signoff (OPEN on the routing tool: row alone),0.312,0,0.043 (fast),0,0,420903
+candidate_2_0 (db3de80),eco (routed database kept; 14 slew misses and shift hold -0.005 at signoff),0.366,0,0.058,0,0,not measured
+release_2_0 (27d4e4f),grt (after the second repair),0.203,0,0.262,0,not run,not measured
+release_2_0 (27d4e4f),drt (extracted),0.366,0,0.058,0,0,not measured
+release_2_0 (27d4e4f),eco (extracted, after the shift pass),0.365,0,0.175,0,0,not measured
+release_2_0 (27d4e4f),signoff (OPEN on the routing tool: row alone),0.365,0,0.055 (fast),0,0,393531
