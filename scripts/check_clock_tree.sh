@@ -13,7 +13,7 @@ findings=0
 for corner in slow fast; do
     log=$log_dir/check_clock_tree_$corner.log
     CLOCK_CORNER=$corner make -s tcl SCRIPT=scripts/check_clock_tree.tcl > "$log" 2>&1
-    grep -E '^(checking|finding|latest|earliest|  |[a-z]+: core_clk|PASS|FAIL)' "$log"
+    grep -E '^(checking|finding|goal|latest|earliest|  |[a-z]+: core_clk|[a-z ]+ parasitics$|PASS|FAIL)' "$log"
     verdict=$(grep -E "^(PASS|FAIL) check_clock_tree $corner" "$log")
     if [ -z "$verdict" ]; then
         echo "finding: the $corner run ended without a verdict (see $log)"

@@ -50,7 +50,25 @@ if {[get_clocks -quiet core_clk] eq ""} {
   finish
 }
 
-# Extract a routed design, estimate a placed one
+# Take the flow's fitted wire models of the corner for estimated wires
+# A session of one corner keeps the kit's models, while the flow's stages estimate with those of
+# flow/wire_rc.tcl, so that file's lines for this corner are applied without their corner.
+proc apply_wire_models {corner} {
+  set in [open $::env(PROJECT_ROOT)/flow/wire_rc.tcl]
+  set applied 0
+  while {[gets $in line] >= 0} {
+    if {[regexp "^(set_layer_rc|set_wire_rc) -corner $corner (.*)\$" $line -> command arguments]} {
+      $command {*}$arguments
+      incr applied
+    }
+  }
+  close $in
+  if {!$applied} {
+    finding "flow/wire_rc.tcl has no wire models for the $corner corner"
+  }
+}
+
+# Extract a routed design, estimate a globally routed or placed one
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -63,10 +81,17 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   file mkdir $::env(REPORTS_DIR)
   extract_corners [file join $::env(REPORTS_DIR) check_clock_tree] [list $corner]
+  set parasitics extracted
+} elseif {[grt::have_routes]} {
+  apply_wire_models $corner
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
+  apply_wire_models $corner
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
-puts "[expr {$routed ? {extracted} : {estimated}}] parasitics"
+puts "$parasitics parasitics"
 
 # Collect the register and macro clock pins that core_clk reaches
 # all_registers gives the macros' own clock pins but not their BIST clock pins. The gated BIST clock
@@ -114,6 +139,18 @@ if {![llength $arrivals]} {
 set insertion_limit 3.5
 set skew_limit 0.7
 
+# Read the release's tighter goals, for example CLOCK_TREE_GOALS="slow_skew=0.56 slow_insertion=3.15"
+set goals [dict create]
+if {[info exists ::env(CLOCK_TREE_GOALS)]} {
+  foreach word $::env(CLOCK_TREE_GOALS) {
+    if {![regexp {^(slow|fast)_(skew|insertion)=([0-9]*\.?[0-9]+)$} $word -> goal_corner figure value]} {
+      finding "cannot read the clock tree goal '$word'"
+      continue
+    }
+    if {$goal_corner eq $corner} { dict set goals $figure $value }
+  }
+}
+
 # Report insertion and skew with the latest and earliest sinks
 set arrivals [lsort -real -index 1 -decreasing $arrivals]
 set latest [lindex $arrivals 0 1]
@@ -122,11 +159,11 @@ set skew [expr {$latest - $earliest}]
 puts [format "%s: core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over %d sinks" \
   $corner $latest $insertion_limit $skew $skew_limit [llength $arrivals]]
 puts "latest sinks:"
-foreach entry [lrange $arrivals 0 4] {
+foreach entry [lrange $arrivals 0 9] {
   puts [format "  %7.3f ns  %s" [lindex $entry 1] [lindex $entry 0]]
 }
 puts "earliest sinks:"
-foreach entry [lreverse [lrange $arrivals end-2 end]] {
+foreach entry [lreverse [lrange $arrivals end-9 end]] {
   puts [format "  %7.3f ns  %s" [lindex $entry 1] [lindex $entry 0]]
 }
 
@@ -137,6 +174,13 @@ if {$latest > $insertion_limit} {
 if {$skew > $skew_limit} {
   finding [format "core_clk skew %.3f ns at %s exceeds %.1f ns (%s to %s)" $skew $corner $skew_limit \
     [lindex $arrivals end 0] [lindex $arrivals 0 0]]
+}
+dict for {figure goal} $goals {
+  set value [expr {$figure eq "skew" ? $skew : $latest}]
+  puts [format "goal: core_clk %s %.3f ns at %s, goal %.3f ns" $figure $value $corner $goal]
+  if {$value > $goal} {
+    finding [format "core_clk %s %.3f ns at %s misses the goal of %.3f ns" $figure $value $corner $goal]
+  }
 }
 
 finish

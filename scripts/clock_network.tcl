@@ -44,6 +44,10 @@ if {$spef ne ""} {
   puts "clock_network: reading $spef"
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
+} elseif {[grt::have_routes]} {
+  puts "clock_network: no SPEF, so the wires are estimated from the global routes"
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
   puts "clock_network: no SPEF, so the wires are estimated from placement"
   estimate_parasitics -placement

@@ -58,6 +58,39 @@ if grep -F "to $pin)" "$work/cts.log" | grep -q '^finding'; then
     exit 1
 fi
 
+# Hold the CTS copy to goals that no tree meets, and to a goal that cannot be read
+echo "checking the CTS database against impossible goals"
+CLOCK_TREE_GOALS="slow_skew=0.001 slow_insertion=0.001 fast_skew=0.001" CHECK_LOG_DIR=$work/goals \
+    scripts/check_clock_tree.sh "$work/cts.odb" > "$work/goals.log" 2>&1 && {
+    cat "$work/goals.log"
+    echo "FAIL: the CTS database meets goals of 1 ps"
+    exit 1
+}
+for goal in "skew [0-9.]+ ns at slow" "insertion [0-9.]+ ns at slow" "skew [0-9.]+ ns at fast"; do
+    if ! grep -qE "^finding: core_clk $goal misses the goal of 0.001 ns" "$work/goals.log"; then
+        cat "$work/goals.log"
+        echo "FAIL: no finding for the goal on $goal"
+        exit 1
+    fi
+done
+if grep -qE "^finding: core_clk insertion [0-9.]+ ns at fast misses" "$work/goals.log"; then
+    echo "FAIL: the check applied a goal that was not set (insertion at fast)"
+    exit 1
+fi
+grep -E '^finding: core_clk .* misses the goal' "$work/goals.log"
+CLOCK_TREE_GOALS="slow_skew=fast" CHECK_LOG_DIR=$work/bad_goal \
+    scripts/check_clock_tree.sh "$work/cts.odb" > "$work/bad_goal.log" 2>&1 && {
+    cat "$work/bad_goal.log"
+    echo "FAIL: an unreadable goal passes"
+    exit 1
+}
+if ! grep -qF "finding: cannot read the clock tree goal 'slow_skew=fast'" "$work/bad_goal.log"; then
+    cat "$work/bad_goal.log"
+    echo "FAIL: no finding names the unreadable goal"
+    exit 1
+fi
+echo "pass: goals of 1 ps and an unreadable goal fail the check"
+
 # Check the delayed copy, which must fail on skew at both corners with that register the latest sink
 echo "checking the late register"
 if CHECK_LOG_DIR=$work/late scripts/check_clock_tree.sh "$work/late_register.odb" > "$work/late_register.log" 2>&1; then
