@@ -30,7 +30,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc flow/shapinsay_repair.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: clock-network final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: clock-diagnosis clock-network final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -74,7 +74,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha $(RESULTS_DIR)/2_pdn.odb
 
 # Clock tree, routing and finishing
 $(eval $(call stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,grt,$(RESULTS_DIR)/4_cts.odb flow/grt.tcl flow/grt_repair.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,grt,$(RESULTS_DIR)/4_cts.odb flow/grt_clock.tcl flow/grt.tcl flow/grt_repair.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,drt,$(RESULTS_DIR)/5_1_grt.odb flow/drt.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_misses.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,finish,$(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl flow/front_end_fill.py $(STAGE_COMMON)))
@@ -92,7 +92,9 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMPS)/modes.sha $(RESULTS_DIR)/4_cts_func.odb
 	  $(OPENROAD) flow/mode_repair.tcl 2>&1 | tee $(LOGS)/4_cts_bist.log
 
 grt: $(RESULTS_DIR)/5_1_grt.odb
+# The clock tree is sized and balanced again on its global routes, in a session of its own
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS_DIR)/4_cts.odb
+	$(OPENROAD) flow/grt_clock.tcl 2>&1 | tee $(LOGS)/5_0_clock.log
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 	$(OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt_repair.log
 
@@ -101,21 +103,18 @@ $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/drt.sha $(RESULTS_DIR)/5_1_grt.odb
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # Repair on the extracted wires of the routed database
-# The functional repair runs three times, each on the extraction of the one before, because each
-# pass counts antenna diodes as loads and splits their nets with fanout buffers sized on estimated
-# wires, whose routed nets then broke the slew bound by up to 0.8 ns. The last pass also sizes up
-# the drivers of the misses that the sign-off constraints still find, since the design repair
-# leaves some, and with more slew in hand it stopped on a kept hold cell (RSZ-3006). Hold is then
-# repaired in shift mode.
+# The functional repair runs once. It first sizes up the drivers of the slew misses that the
+# sign-off constraints find on the routed database, since the design repair leaves some, and it
+# keeps nets that exceed the fanout limit only through antenna diodes out of the design repair,
+# because sign-off does not count diodes and the fanout buffers added there broke the slew bound
+# once routed. Hold is then repaired in shift mode.
 eco: $(RESULTS_DIR)/5_3_eco.odb
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha $(RESULTS_DIR)/5_2_route.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_3_eco_extract.log
-	ECO_OUTPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
-	ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco_func_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_2.log
-	ECO_INPUT=5_3_eco_func_2 $(OPENROAD) flow/slew_misses.tcl 2>&1 | tee $(LOGS)/5_3_eco_slew_misses.log
-	ECO_INPUT=5_3_eco_func_2 ECO_OUTPUT=5_3_eco_func_3 ECO_SIZE_MISSES=$(RESULTS_DIR)/5_3_eco_func_2_slew_misses.txt \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_3.log
-	ECO_MODE=shift ECO_INPUT=5_3_eco_func_3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
+	ECO_INPUT=5_2_route $(OPENROAD) flow/slew_misses.tcl 2>&1 | tee $(LOGS)/5_3_eco_slew_misses.log
+	ECO_OUTPUT=5_3_eco_func ECO_SIZE_MISSES=$(RESULTS_DIR)/5_2_route_slew_misses.txt \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	ECO_MODE=shift ECO_INPUT=5_3_eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
 
 finish: $(RESULTS_DIR)/final/6_final.gds
 $(RESULTS_DIR)/final/6_final.gds: $(STAMPS)/finish.sha $(RESULTS_DIR)/5_3_eco.odb
@@ -178,6 +177,19 @@ clock-network: $(CLOCK_DB)
 	  CLOCK_NETWORK_OUT=$(REPORTS_DIR)/clock_network_$(notdir $(STAGE)) \
 	  $(OPENROAD) scripts/clock_network.tcl 2>&1 | tee $(LOGS)/clock_network_$(notdir $(STAGE)).log
 
+# Clock tree of a later stage against the clock tree stage's estimate, one corner a session
+# For example: make clock-diagnosis DIAG_DB=build/shapinsay/final/6_final.odb DIAG_SPEF=build/shapinsay/6_final
+DIAG_DB ?= $(FINAL)/6_final.odb
+DIAG_SPEF ?=
+DIAG_CTS_DB ?= $(RESULTS_DIR)/4_cts.odb
+clock-diagnosis:
+	mkdir -p $(LOGS) && DIAG_DB=$(abspath $(DIAG_DB)) DIAG_CTS_DB=$(abspath $(DIAG_CTS_DB)) \
+	  DIAG_SPEF_SLOW=$(if $(DIAG_SPEF),$(abspath $(DIAG_SPEF))_slow.spef) \
+	  DIAG_SPEF_TYP=$(if $(DIAG_SPEF),$(abspath $(DIAG_SPEF)).spef) \
+	  DIAG_SPEF_FAST=$(if $(DIAG_SPEF),$(abspath $(DIAG_SPEF))_fast.spef) \
+	  DIAG_OUT=$(REPORTS_DIR)/clock_diagnosis_$(notdir $(basename $(DIAG_DB))) DIAG_BUILD=$(BUILD) \
+	  scripts/clock_diagnosis.sh 2>&1 | tee $(LOGS)/clock_diagnosis.log
+
 # Own sign-off checks on the final views
 check-pad-ring: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && CHECK_DESIGN=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_pad_ring.tcl 2>&1 | tee $(CHECK_LOGS)/check_pad_ring.log
@@ -193,18 +205,20 @@ check-clock-tree: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && CHECK_LOG_DIR=$(CHECK_LOGS) scripts/check_clock_tree.sh $(FINAL)/6_final.odb
 
 test-own-checks:
-	for case in rail_taps front_end_fill clock_network check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
+	for case in rail_taps front_end_fill clock_network clock_diagnosis check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:
 	scripts/own_checks.sh
 
 # Full sign-off from a clean checkout: the design to GDS, the sign-off command and the own checks
-# The own checks hold the IR map to a goal per rail as well, in mV at 1.25 times the power.
+# The own checks hold the IR map to a goal per rail as well, in mV at 1.25 times the power, and
+# the core clock's skew and insertion to the release's goals, in ns.
 signoff: finish
 	status=0; \
 	signoff run signoff/shapinsay.toml --out build/signoff/shapinsay 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	IR_MAP_GOALS="VDD=4.28 VSS=5.83" scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
+	IR_MAP_GOALS="VDD=4.28 VSS=5.83" CLOCK_TREE_GOALS="slow_skew=0.56 slow_insertion=3.15 fast_skew=0.35" \
+	  scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
 	exit $$status
 
 # Gate-level runs on the final netlist

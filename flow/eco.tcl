@@ -166,12 +166,10 @@ remove_fillers
 global_route -start_incremental
 set start [clock seconds]
 if {$mode eq "func"} {
-  repair_design -slew_margin 5 -cap_margin 5
-
   # Size up the drivers of the listed misses
   # The design repair leaves a few nets of weak drivers over the bound (RSZ-0034 with no change), so
-  # each of their drivers takes the next drive strength of its cell. A driver that has none left
-  # takes a buffer beside it that drives all its loads.
+  # each of their drivers takes the next drive strength of its cell before the design repair looks
+  # at the net. A driver that has none left takes a buffer beside it that drives all its loads.
   set dbu [$block getDbUnitsPerMicron]
   set sized [dict create]
   set buffered 0
@@ -186,6 +184,10 @@ if {$mode eq "func"} {
   }
   foreach entry $drivers {
     lassign $entry inst net name
+    if {[$inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      puts "left [$inst getName] for $name, since it or its net is kept"
+      continue
+    }
     if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
     dict set sized [$inst getName] [[$inst getMaster] getName]
     set larger ""
@@ -212,6 +214,46 @@ if {$mode eq "func"} {
     incr buffered
   }
   puts "drivers of slew misses sized up or buffered: [dict size $sized], buffers $buffered"
+
+  # Keep the antenna diodes out of the fanout repair
+  # The kit's Liberty counts every diode pin as one fanout load against its limit of 8, while
+  # sign-off leaves diodes out of the count. The fanout buffers that the design repair put on such
+  # nets were sized without wires, and their routed nets reached 1.55 ns. A net over the limit only
+  # through its diodes is made dont_touch for the design repair if it meets slew and capacitance
+  # with the repair margin, and is released right after.
+  set margin 5
+  set diode_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { incr diodes }
+    }
+    if {$loads <= 8 || $loads - $diodes > 8} continue
+    set sta_net [get_nets [$net getName]]
+    sta::redirect_string_begin
+    report_check_types -net $sta_net -max_slew -max_capacitance -verbose -digits 4
+    set checks [sta::redirect_string_end]
+    set within 1
+    foreach {match kind limit value} [regexp -all -inline {max (slew|capacitance)\s+([0-9.]+)\s+\S+\s+([0-9.]+)} $checks] {
+      if {$value > $limit * (1 - $margin / 100.0)} { set within 0 }
+    }
+    set state [expr {$within ? "kept from the design repair" : "left to the design repair, over the margin"}]
+    puts "[$net getName]: $loads loads, [expr {$loads - $diodes}] without diodes, $state"
+    if {$within} { lappend diode_nets $sta_net }
+  }
+  if {[llength $diode_nets]} {
+    set_dont_touch $diode_nets
+  }
+  repair_design -slew_margin $margin -cap_margin $margin
+  if {[llength $diode_nets]} {
+    unset_dont_touch $diode_nets
+  }
+  lappend summary "nets over the fanout limit only through antenna diodes, kept from the design repair: [llength $diode_nets]"
+
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 } else {

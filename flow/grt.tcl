@@ -5,7 +5,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 set ::clock_tree_built 1
-load_stage $results/4_cts.odb
+load_stage $results/5_0_clock.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]

@@ -10,15 +10,27 @@ synth = "$results/synth/1_2_yosys.v"
 odb = "$results/final/6_final.odb"
 gds = "$results/final/6_final.gds"
 
-# Release 2.0 targets of the specification
+# Release 2.1 targets of the specification
 [[goal]]
 figure = "clock_power_mw"
-max = 11.4
+max = 10.0
 
 [[goal]]
 figure = "power_mw"
-max = 133.0
+max = 131.0
 
 [[goal]]
 figure = "ir_drop_mv"
 max = 4.65
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 120
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
