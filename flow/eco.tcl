@@ -254,7 +254,8 @@ if {$mode eq "func"} {
   }
   lappend summary "nets over the fanout limit only through antenna diodes, kept from the design repair: [llength $diode_nets]"
 
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  # Resize every path within 0.45 ns of a miss, because the release aims at 0.30 ns of setup at slow
+  repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 } else {
   # Delay each hold miss of the test mode at its endpoint

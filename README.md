@@ -85,7 +85,9 @@ You need these installed tools:
 | `make` | synthesis, floorplan, scan replacement, grid and placement into `build/shapinsay/`, then the picture and the floorplan check |
 | `make finish` | the clock tree, routing and the sealed, filled GDS in `build/shapinsay/final/` |
 | `make own-checks` | the project's own checks on the final views |
-| `make signoff` | everything above; then `signoff run` into `build/signoff/shapinsay` and the own checks on the final views, with the IR map held to release 2.0's goals |
+| `make signoff` | everything above; then `signoff run` into `build/signoff/shapinsay` and the own checks on the final views, with the IR map and the core clock's skew and insertion held to release 2.1's goals |
+| `make clock-diagnosis DIAG_DB=build/shapinsay/final/6_final.odb DIAG_SPEF=build/shapinsay/6_final` | the clock tree of a later database against the tree stage's estimate: latest and earliest sinks with their paths, the nets that changed most, and every clock pin over 100 ps at typical (without `DIAG_SPEF`, a globally routed or placed database is estimated) |
+| `scripts/check_clock_tree.sh build/shapinsay/5_1_grt.odb` | core clock insertion and skew at both corners on any stage's database, on its global routes when it has no wires |
 | `make clock-network STAGE=4_cts` | the clock network of a stage's database by tree and level, with power at the typical corner (add `CLOCK_ACTIVITY=build/signoff/shapinsay/activity/activity.tcl` for the workload's activity) |
 | `make test-own-checks` | each own check on its bad input, which must fail |
 | `make formal` | the line FIFO proof |
