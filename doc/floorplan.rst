@@ -263,7 +263,7 @@ The trees below the taps are sized for power, because the clock network drew 22.
 
 Once the trees are sized, the taps are balanced against each other. The trees differ in depth with their sink counts (240 to 525 registers a tap), and the gate adds its own delay, so one ``sg13g2_buf_4`` a round goes in at every tap whose latest sink, the macros' BIST clock pins included, arrives a stage (0.12 ns) or more before the latest of all at the slow corner. A tap nearer than that is left alone, because its buffer would overshoot and start a chase. The macros' clock pins are hung on the nearest leaf with room, and every register or macro clock pin more than 120 um from its net's driver gets a buffer of its own among its neighbours, which keeps long leaf nets from breaking the clock slew limit. Any clock net with more than 8 loads is split into groups of 8, and each transmit output is delayed by one ``sg13g2_dlygate4sd3_1``. The stage then repairs setup and hold in the functional mode and, in sessions of their own, in the shift and BIST modes. The hold cells of the test modes are marked ``dont_touch``, because a later functional repair had resized a shift-mode delay cell on a scan input into a buffer and lost 0.33 ns of shift hold. Far clock sinks are grouped until every sink lies within 120 um of its group's buffer.
 
-The tree stage sizes and balances on placement estimates, which cannot see a net that global routing takes round a macro. The clock may use only Metal4 and Metal5, the macros block Metal4, and the grid's straps leave Metal5 little room over them, so a leaf or level net whose far sinks lie across a macro is routed round its end. On release 2.0 four such nets came out at two to three times their estimated length (a ``sg13g2_buf_4`` net from 384 to 1,058 um), their sinks' input slew reached 388 ps at slow, and the BIST registers behind one of them arrived 0.29 ns after the estimate, which set the skew at 0.684 ns. A session of its own (``flow/grt_clock.tcl``) therefore routes the design globally after the tree stage and works on the tree with those routes' parasitics and the fitted wire models. It sizes up, a step a round, every clock buffer whose register or macro clock pins see more than 0.17 ns of slew at slow, or whose buffer loads see more than 0.25 ns. A buffer whose sinks still arrive more than 0.05 ns after the 99th percentile of all core clock sinks is then fed from the stage above its driver through a buffer of its own, so that the stages it skips pay for the detour. Last, every leaf buffer whose sinks all arrive more than 0.40 ns before the 99th percentile takes a ``sg13g2_buf_2`` ahead of it, a stage a round, because the tree stage balances only each tap's latest sink and the spread inside a tap remains. Placement and the global routes are updated incrementally after every round. Global routing then routes the sized tree from scratch, and its repairs see the new arrivals. Sizing on the routes was preferred to clock layers or route guides, because no layer choice shortens a route round a macro, and to moving the taps, because the far sinks are the macros' own clock pins, which cannot move.
+The tree stage sizes and balances on placement estimates, which cannot see a net that global routing takes round a macro. The clock may use only Metal4 and Metal5, and the macros block Metal1 to Metal4, so a clock net can cross a macro only east or west on Metal5. A leaf or level net whose far sinks lie north or south across a macro is routed round the macro's end. On release 2.0 four such nets came out at two to three times their estimated length (a ``sg13g2_buf_4`` net from 384 to 1,058 um), their sinks' input slew reached 388 ps at slow, and the BIST registers behind one of them arrived 0.29 ns after the estimate, which set the skew at 0.684 ns. A session of its own (``flow/grt_clock.tcl``) therefore routes the design globally after the tree stage and works on the tree with those routes' parasitics and the fitted wire models. It sizes up, a step a round, every clock buffer whose register or macro clock pins see more than 0.17 ns of slew at slow, or whose buffer loads see more than 0.25 ns. A buffer whose sinks still arrive more than 0.05 ns after the 99th percentile of all core clock sinks is then fed from the stage above its driver through a buffer of its own, so that the stages it skips pay for the detour. Last, every leaf buffer whose sinks all arrive more than 0.40 ns before the 99th percentile takes a ``sg13g2_buf_2`` ahead of it, a stage a round, because the tree stage balances only each tap's latest sink and the spread inside a tap remains. Placement and the global routes are updated incrementally after every round. Global routing then routes the sized tree from scratch, and its repairs see the new arrivals. Sizing on the routes was preferred to clock layers or route guides, because no layer choice shortens a route round a macro, and to moving the taps, because the far sinks are the macros' own clock pins, which cannot move.
 
 You can judge a change to the tree at global routing. ``scripts/check_clock_tree.sh`` and ``make clock-network`` estimate a globally routed database from its stored routes, the clock check with the fitted wire models of its corner, and ``make clock-diagnosis`` compares any later database's tree with the tree stage's estimate net by net (``scripts/clock_diagnosis.tcl``).
 
@@ -271,7 +271,7 @@ You can judge a change to the tree at global routing. ``scripts/check_clock_tree
 
 Placement, the tree and global routing repair setup with 0.15 ns of margin. On release 1.0's worst path the routed repair's estimate read +0.093 ns and the extraction -0.030 ns, a gap of 0.123 ns, and most of it came from the long, heavily loaded select net that the slew bound now splits. Global routing repairs with 10% of each slew and capacitance limit in hand and 0.1 ns of hold margin, because extraction has read about 0.1 ns less hold at the macro data inputs than global routing. The design repair runs twice there, since its fanout repair can leave a new buffer of its own over the slew limit (a ``buf_1`` in the reset tree at 1.5 ns on the first layout of this flow). ``scripts/estimate_gap.tcl`` writes the slew of every macro input pin at global routing or after extraction. On that layout the extracted slew was 0.90 to 0.99 times the estimate in the median of each pin class, but up to 1.6 to 3.2 times on single pins whose driver lay hundreds of microns away, which is why those pins now get buffers at placement rather than a larger margin. Legalizing the antenna diodes moves cells and reroutes their nets, so the repair runs once more after the diodes, and the diodes of what it adds follow. Detailed routing runs up to four antenna rounds.
 
-The repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts in a session of its own and reads the parasitics as sign-off does. It resizes cells and swaps pins for setup, and adds hold buffers only where hold fails. It legalizes the changed cells with their neighbours within 15 um, reroutes their nets and the nets of the cells beside them in the row, repairs antennas, and keeps its input database unchanged if the extracted setup or hold came out negative. A repair that costs setup but leaves both slacks non-negative is taken, because only this repair mends the core clock's sign-off slew bound on the routed wires. Buffers added at this point for setup took detours through the routed channels and made setup worse, so the stage adds buffers only where the design repair finds a slew or capacitance miss, and resizes for setup. The functional repair runs once. It first sizes up, to the next drive strength of its cell, the driver of every pin that the sign-off constraints alone find over a slew limit off the pads of the routed database (``flow/slew_misses.tcl`` lists them in a session without the repair bound), because the design repair leaves a few such nets of weak drivers. A driver whose cell has no larger size gets a ``sg13g2_buf_8`` beside it that takes all its loads. The kit's Liberty counts every antenna diode pin as a fanout load against the limit of 8, while sign-off leaves diodes out of the count, so a net over the limit only through its diodes is kept from the design repair if it meets slew and capacitance with the repair's 5% margin. Release 2.0 needed three functional passes, because the design repair split three such nets with ``sg13g2_buf_1`` fanout buffers, sized without wires, and one of their routed nets reached 1.55 ns of slew. A last pass then reads the functional result with the shift-mode constraints and its own extraction, and gives every shift-mode endpoint within 0.05 ns of a hold miss a ``sg13g2_dlygate4sd3_1`` ahead of its pin. ``repair_timing`` stops there on the receive pads' nets (RSZ-3009), where the scan chains start.
+The repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts in a session of its own and reads the parasitics as sign-off does. It resizes cells and swaps pins on every path within 0.45 ns of a setup miss, because the release aims at 0.30 ns at slow and the resized cells' nets are routed again (0.35 ns of margin read +0.367 ns estimated and +0.294 ns extracted on release 2.1's candidate), and adds hold buffers only where hold fails. It legalizes the changed cells with their neighbours within 15 um, reroutes their nets and the nets of the cells beside them in the row, repairs antennas, and keeps its input database unchanged if the extracted setup or hold came out negative. A repair that costs setup but leaves both slacks non-negative is taken, because only this repair mends the core clock's sign-off slew bound on the routed wires. Buffers added at this point for setup took detours through the routed channels and made setup worse, so the stage adds buffers only where the design repair finds a slew or capacitance miss, and resizes for setup. The functional repair runs once. It first sizes up, to the next drive strength of its cell, the driver of every pin that the sign-off constraints alone find over a slew limit off the pads of the routed database (``flow/slew_misses.tcl`` lists them in a session without the repair bound), because the design repair leaves a few such nets of weak drivers. A driver whose cell has no larger size gets a ``sg13g2_buf_8`` beside it that takes all its loads. The kit's Liberty counts every antenna diode pin as a fanout load against the limit of 8, while sign-off leaves diodes out of the count, so a net over the limit only through its diodes is kept from the design repair if it meets slew and capacitance with the repair's 5% margin. Release 2.0 needed three functional passes, because the design repair split three such nets with ``sg13g2_buf_1`` fanout buffers, sized without wires, and one of their routed nets reached 1.55 ns of slew. A last pass then reads the functional result with the shift-mode constraints and its own extraction, and gives every shift-mode endpoint within 0.05 ns of a hold miss a ``sg13g2_dlygate4sd3_1`` ahead of its pin. ``repair_timing`` stops there on the receive pads' nets (RSZ-3009), where the scan chains start.
 
 Timing correlation
 ~~~~~~~~~~~~~~~~~~
@@ -307,7 +307,7 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
      - TopMetal2 lines over 5 um wide keep 5 um from TopMetal2 beside them for over 50 um, in the final GDS
    * - ``make check-clock-tree``
      - ``scripts/check_clock_tree.sh``
-     - core clock insertion from the pad at most 3.5 ns and skew at most 0.7 ns over every register and macro clock pin, at the slow and the fast corner, one corner a session, on extraction scaled as sign-off scales it
+     - core clock insertion from the pad at most 3.5 ns and skew at most 0.7 ns over every register and macro clock pin, at the slow and the fast corner, one corner a session, on extraction scaled as sign-off scales it, and at most the release's goals (``CLOCK_TREE_GOALS``, which ``make signoff`` sets to 0.56 ns of skew and 3.15 ns of insertion at slow and 0.35 ns of skew at fast)
    * - ``make check-signal-layers``
      - ``scripts/check_signal_layers.py``
      - every routed segment of a signal net in the final DEF lies on Metal1 to Metal5
@@ -319,7 +319,7 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
      - no chip output is unknown after ``rst_n`` in an Icarus run of the final netlist
    * - ``make ir-map``
      - ``scripts/ir_map.sh``
-     - static drop at 1.25 times the power-virus power at most 2% per rail, and at most a goal per rail (``IR_MAP_GOALS``, which ``make signoff`` sets to release 2.0's 4.28 mV on VDD and 5.83 mV on VSS), with each hot spot, the current drawn near it and its grid path
+     - static drop at 1.25 times the power-virus power at most 2% per rail, and at most a goal per rail (``IR_MAP_GOALS``, which ``make signoff`` sets to the release's 4.28 mV on VDD and 5.83 mV on VSS), with each hot spot, the current drawn near it and its grid path
    * - ``make virus-report``
      - ``scripts/virus_report.sh``
      - the workload toggles every driven macro port group and every unit, annotates at least 95% of the pins and runs at most 50,000 core cycles, with power per unit at the typical corner
