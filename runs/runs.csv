@@ -50,3 +50,10 @@ release_2_0 (27d4e4f),grt (after the second repair),0.203,0,0.262,0,not run,not 
 release_2_0 (27d4e4f),drt (extracted),0.366,0,0.058,0,0,not measured
 release_2_0 (27d4e4f),eco (extracted, after the shift pass),0.365,0,0.175,0,0,not measured
 release_2_0 (27d4e4f),signoff (OPEN on the routing tool: row alone),0.365,0,0.055 (fast),0,0,393531
+candidate_2_1 (4ccbd34),grt (after the global-route clock pass and the second repair),0.155,0,0.257,0,not run,not measured
+candidate_2_1 (4ccbd34),eco (extracted; 0.05 ns setup margin left one path under the 0.30 ns goal),0.218,0,0.221,0,0,not measured
+candidate_2_1 (d25b221),eco (extracted; 0.45 ns setup margin),0.406,0,0.221,0,0,not measured
+candidate_2_1 (d25b221),signoff --only ... --record (goals 9 of 9; routing tool: row open),0.406,0,0.058 (fast),0,not run,393465
+release_2_1 (bea6b4b),grt (after the global-route clock pass and the second repair),0.155,0,0.257,0,not run,not measured
+release_2_1 (bea6b4b),eco (extracted, after the shift pass),0.406,0,0.221,0,0,not measured
+release_2_1 (bea6b4b),signoff (OPEN on the routing tool: row alone),0.406,0,0.058 (fast),0,0,393465
