@@ -21,8 +21,9 @@ module mf_hunter (
   // Lock state and slot events
   output logic [1:0]  state,
   output logic        lock_pulse,
-  output logic [1:0]  lock_slot,
-  output logic [2:0]  lock_mfi,
+  output logic        frame_pulse,
+  output logic [1:0]  frame_slot,
+  output logic [2:0]  frame_mfi,
   output logic        slot_valid_set,
   output logic [1:0]  slot_valid_slot,
   output logic        ev_lock_lost
@@ -128,8 +129,9 @@ module mf_hunter (
       s0_mfi          <= 3'd0;
       s0_slot         <= 2'd0;
       lock_pulse      <= 1'b0;
-      lock_slot       <= 2'd0;
-      lock_mfi        <= 3'd0;
+      frame_pulse     <= 1'b0;
+      frame_slot      <= 2'd0;
+      frame_mfi       <= 3'd0;
       slot_valid_set  <= 1'b0;
       slot_valid_slot <= 2'd0;
       ev_lock_lost    <= 1'b0;
@@ -137,6 +139,7 @@ module mf_hunter (
       s0_valid       <= 1'b0;
       s0_framing     <= 1'b0;
       lock_pulse     <= 1'b0;
+      frame_pulse    <= 1'b0;
       slot_valid_set <= 1'b0;
       ev_lock_lost   <= 1'b0;
       s0_word        <= pl_data;
@@ -167,21 +170,23 @@ module mf_hunter (
               s0_framing <= 1'b1;
               s0_mfi     <= mfi_next;
               s0_slot    <= next_slot;
+              // The two frames before it were processed in pre-lock and are written
               if (good_count == 2'd2) begin
-                state           <= LOCK;
-                bad_count       <= 2'd0;
-                lock_pulse      <= 1'b1;
-                lock_slot       <= next_slot;
-                lock_mfi        <= mfi_next;
-                slot_valid_set  <= 1'b1;
-                slot_valid_slot <= next_slot;
+                state      <= LOCK;
+                bad_count  <= 2'd0;
+                lock_pulse <= 1'b1;
+                frame_slot <= next_slot;
+                frame_mfi  <= mfi_next;
               end
             end else begin
               state <= HUNT;
             end
           end else begin
-            // Lock and loss advance the MFI on every framing word
-            expect_mfi <= mfi_next;
+            // Lock and loss advance the MFI on every framing word, which ends
+            // the frame before it: that frame's slot is now written in full
+            expect_mfi      <= mfi_next;
+            slot_valid_set  <= 1'b1;
+            slot_valid_slot <= next_slot - 2'd1;
             if (state == LOSS && !good && bad_count == 2'd3) begin
               state        <= HUNT;
               ev_lock_lost <= 1'b1;
@@ -193,13 +198,14 @@ module mf_hunter (
                 state     <= LOSS;
                 bad_count <= bad_count + 2'd1;
               end
-              next_slot       <= next_slot + 2'd1;
-              s0_valid        <= 1'b1;
-              s0_framing      <= 1'b1;
-              s0_mfi          <= mfi_next;
-              s0_slot         <= next_slot;
-              slot_valid_set  <= 1'b1;
-              slot_valid_slot <= next_slot;
+              next_slot   <= next_slot + 2'd1;
+              s0_valid    <= 1'b1;
+              s0_framing  <= 1'b1;
+              s0_mfi      <= mfi_next;
+              s0_slot     <= next_slot;
+              frame_pulse <= 1'b1;
+              frame_slot  <= next_slot;
+              frame_mfi   <= mfi_next;
             end
           end
         end else begin

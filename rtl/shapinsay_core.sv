@@ -87,8 +87,9 @@ module shapinsay_core #(
   logic [1:0]  s0_slot;
   logic [1:0]  hunter_state;
   logic        lock_pulse;
-  logic [1:0]  lock_slot;
-  logic [2:0]  lock_mfi;
+  logic        frame_pulse;
+  logic [1:0]  frame_slot;
+  logic [2:0]  frame_mfi;
   logic        slot_valid_set;
   logic [1:0]  slot_valid_slot;
   logic        ev_lock_lost;
@@ -329,8 +330,9 @@ module shapinsay_core #(
     .s0_slot         (s0_slot),
     .state           (hunter_state),
     .lock_pulse      (lock_pulse),
-    .lock_slot       (lock_slot),
-    .lock_mfi        (lock_mfi),
+    .frame_pulse     (frame_pulse),
+    .frame_slot      (frame_slot),
+    .frame_mfi       (frame_mfi),
     .slot_valid_set  (slot_valid_set),
     .slot_valid_slot (slot_valid_slot),
     .ev_lock_lost    (ev_lock_lost)
@@ -408,8 +410,9 @@ module shapinsay_core #(
     .hold            (bist_mode_q),
     .rx_ready        (rx_ready),
     .lock_pulse      (lock_pulse),
-    .lock_slot       (lock_slot),
-    .lock_mfi        (lock_mfi),
+    .frame_pulse     (frame_pulse),
+    .frame_slot      (frame_slot),
+    .frame_mfi       (frame_mfi),
     .slot_valid_set  (slot_valid_set),
     .slot_valid_slot (slot_valid_slot),
     .tx_prov         (tx_prov),

@@ -13,8 +13,9 @@ module tx_mapper #(
 
   // Hunter events
   input  logic                 lock_pulse,
-  input  logic [1:0]           lock_slot,
-  input  logic [2:0]           lock_mfi,
+  input  logic                 frame_pulse,
+  input  logic [1:0]           frame_slot,
+  input  logic [2:0]           frame_mfi,
   input  logic                 slot_valid_set,
   input  logic [1:0]           slot_valid_slot,
 
@@ -123,6 +124,7 @@ module tx_mapper #(
   logic        data_frame;
   logic [3:0]  slot_valid;
   logic        restart;
+  logic        restart_now;
   logic [1:0]  restart_slot;
   logic [2:0]  restart_mfi;
   logic        payload;
@@ -136,6 +138,10 @@ module tx_mapper #(
   assign start_slot = restart ? restart_slot : egress_slot + 2'd1;
   assign start_mfi  = restart ? restart_mfi : egress_mfi + 3'd1;
   assign start_data = egress_running & slot_valid[start_slot];
+
+  // Restart two frames behind the ingress frame that starts: on lock, and at a
+  // framing word in lock or loss once the mapper has stopped
+  assign restart_now = lock_pulse | (frame_pulse & ~egress_running);
 
   // T0 word
   logic        t0_valid;
@@ -196,27 +202,28 @@ module tx_mapper #(
         end
       end
 
-      // Restart on lock, two frames behind the ingress frame
-      if (lock_pulse) begin
+      if (restart_now) begin
         restart      <= 1'b1;
-        restart_slot <= lock_slot - 2'd2;
-        restart_mfi  <= lock_mfi - 3'd2;
+        restart_slot <= frame_slot - 2'd2;
+        restart_mfi  <= frame_mfi - 3'd2;
       end else if (issue & framing) begin
         restart      <= 1'b0;
       end
     end
   end
 
-  // Slot valid bits and the running flag
+  // Slot valid bits and the running flag: a slot is valid once its ingress frame
+  // is written in full, and until the egress frame that reads it has ended
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid     <= 4'd0;
       egress_running <= 1'b0;
     end else begin
-      if (lock_pulse) begin
-        slot_valid                      <= 4'b1111;
-        slot_valid[lock_slot + 2'd1]    <= 1'b0;
-        egress_running                  <= 1'b1;
+      if (restart_now) begin
+        slot_valid                    <= 4'd0;
+        slot_valid[frame_slot - 2'd2] <= 1'b1;
+        slot_valid[frame_slot - 2'd1] <= 1'b1;
+        egress_running                <= 1'b1;
       end else begin
         if (issue & framing & ~restart) begin
           slot_valid[egress_slot] <= 1'b0;
@@ -551,6 +558,10 @@ module tx_mapper #(
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(abuf1_a_men && abuf1_b_men && abuf1_a_addr == abuf1_b_addr));
+
+  // R1: the ingress never starts a slot that the running egress has not finished reading
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(frame_pulse && egress_running && slot_valid[frame_slot]));
 
   // Every word written was counted in flight
   assert property (@(posedge clk) disable iff (!rst_n)
