@@ -45,6 +45,7 @@ module shapinsay_line
   int false_fas_pos = -1;
   bit odu_restart = 0;
   realtime odu_restart_time = -1.0;
+  int odu_words = ODU_WORDS;
 
   // Framer position
   int odu_pos = 0;
@@ -150,7 +151,7 @@ module shapinsay_line
       rx_data = w;
       rx_words++;
       if (model != null) model.rx_word(frame, w);
-      odu_pos = (odu_pos + 1) % ODU_WORDS;
+      odu_pos = (odu_pos + 1) % odu_words;
     end
   end
 
@@ -171,16 +172,28 @@ module shapinsay_line
   longint tx_checked = 0;
   longint tx_matched = 0;
   longint tx_data_words = 0;
+  longint sub_words[256];
   int restarts = 0;
+  int resumes = 0;
   int resyncs = 0;
   int lost_words = 0;
   realtime ready_delay = 0;
 
-  // Undecided restart
+  // Undecided restart or slot, with the words seen since and the counts before it
+  localparam int U_RESTART = 0;
+  localparam int U_SLOT = 1;
   bit undecided = 0;
+  int undecided_kind = U_RESTART;
   int undecided_age = 0;
+  int replay_choice = -1;
   bit rec_frame[$];
   logic [15:0] rec_data[$];
+  realtime rec_time[$];
+  longint snap_counts[5];
+  longint snap_sub_words[256];
+  int slot_races = 0;
+  int slot_rollbacks = 0;
+  int slot_unconfirmed = 0;
 
   // Words kept during a line reset
   bit cut = 0;
@@ -207,31 +220,55 @@ module shapinsay_line
                    frame, data, e.frame, e.word, e.fpos, e.mfi, e.data_frame, model.tx_slot));
   endfunction
 
+  // Keep the model and the counts at a word that has two explanations
+  function automatic void begin_undecided(int kind);
+    if (undecided && undecided_kind == U_SLOT) slot_unconfirmed++;
+    model.save_tx();
+    snap_counts = '{tx_checked, tx_matched, tx_data_words, restarts, resumes};
+    snap_sub_words = sub_words;
+    undecided = 1;
+    undecided_kind = kind;
+    undecided_age = 0;
+    rec_frame.delete();
+    rec_data.delete();
+    rec_time.delete();
+  endfunction
+
   // Compare one transmit word with the model
-  function automatic void run_word(bit frame, logic [15:0] data, bit allow_restart);
+  function automatic void run_word(bit frame, logic [15:0] data, bit allow_restart, realtime seen = $realtime);
     tx_entry_t e;
+    fg_event_t cause;
     bit payload;
+    model.tx_now = seen;
     payload = (model.tx_odu_pos % ROW_WORDS) >= ROW_OVERHEAD;
     if (!model.tx_fg_known && payload && is_framing(data) && !model.restart_pending)
       model.tx_learn(data[2:0]);
 
     // Take a restart framing word; keep the old state when the free-running frame agrees
-    if (allow_restart && model.restart_pending && payload && data == {FAS, model.restart_mfi}) begin
+    if (allow_restart && payload && is_framing(data) && model.restart_cause(data[2:0], cause)) begin
       e = model.tx_step(0, data);
-      if (e.word == data && e.frame == frame) begin
-        model.save_tx();
-        undecided = 1;
-        undecided_age = 0;
-        rec_frame.delete();
-        rec_data.delete();
-      end
-      model.tx_restart();
+      if (e.word == data && e.frame == frame) begin_undecided(U_RESTART);
+      model.tx_restart(cause);
       restarts++;
-      $display("%0t ns: egress restart, mfi %0d slot %0d", $realtime, model.tx_mfi, model.tx_slot);
+      if (!cause.lock) resumes++;
+      $display("%0t ns: egress restart, mfi %0d slot %0d, after the %0s at %0t ns", $realtime, model.tx_mfi,
+               model.tx_slot, cause.lock ? "lock" : "framing word", cause.t);
+    end
+
+    // Take a slot inside the race window as valid first
+    // An idle frame differs from the data frame at its first data word other than zero.
+    if (replay_choice >= 0) begin
+      model.tx_choice = replay_choice;
+      replay_choice = -1;
+    end else if (model.slot_open()) begin
+      begin_undecided(U_SLOT);
+      model.tx_choice = 1;
+      slot_races++;
     end
     if (undecided) begin
       rec_frame.push_back(frame);
       rec_data.push_back(data);
+      rec_time.push_back(seen);
     end
 
     e = model.tx_step(1, data);
@@ -245,29 +282,48 @@ module shapinsay_line
     end else begin
       tx_matched++;
       if (e.data_frame && e.payload) tx_data_words++;
+      if (e.sub >= 0 && data != 16'h0000) sub_words[e.sub]++;
       if (win_on) win_tx++;
+      if (undecided && undecided_kind == U_SLOT && e.data_frame && !e.framing && data != 16'h0000)
+        undecided = 0;
     end
     if (undecided) begin
       undecided_age++;
-      if (undecided_age > 300) undecided = 0;
+      if (undecided_age > ((undecided_kind == U_SLOT) ? 2 * FG_WORDS : 300)) begin
+        if (undecided_kind == U_SLOT) slot_unconfirmed++;
+        undecided = 0;
+      end
     end
   endfunction
 
-  // Replay the words since an undecided restart without it
+  // Replay the words since an undecided restart without it, or since an undecided slot with the
+  // slot not valid
   function automatic void rollback();
     bit frames[$];
     logic [15:0] words[$];
+    realtime times[$];
+    int kind;
     frames = rec_frame;
     words = rec_data;
+    times = rec_time;
+    kind = undecided_kind;
     undecided = 0;
-    tx_matched -= frames.size() - 1;
-    tx_checked -= frames.size();
-    restarts--;
+    tx_checked = snap_counts[0];
+    tx_matched = snap_counts[1];
+    tx_data_words = snap_counts[2];
+    restarts = snap_counts[3];
+    resumes = snap_counts[4];
+    sub_words = snap_sub_words;
     model.restore_tx();
-    model.restart_pending = 1;
-    model.restarts_seen--;
-    $display("%0t ns: restart taken back, replaying %0d words", $realtime, words.size());
-    foreach (words[i]) run_word(frames[i], words[i], i > 0);
+    if (kind == U_SLOT) begin
+      slot_rollbacks++;
+      replay_choice = 0;
+      $display("%0t ns: slot %0d not valid at the egress framing word of %0t ns, replaying %0d words", $realtime,
+               model.tx_slot, times[0], words.size());
+    end else begin
+      $display("%0t ns: restart taken back, replaying %0d words", $realtime, words.size());
+    end
+    foreach (words[i]) run_word(frames[i], words[i], i > 0, times[i]);
   endfunction
 
   // Find where the egress stream resumed after a line reset
@@ -324,9 +380,16 @@ module shapinsay_line
       @(negedge tx_clk);
       frame = tx_frame;
       data = tx_data;
+      model.tx_now = $realtime;
       if (mode != M_OFF && model.restart_pending && $realtime - model.restart_time > restart_limit) begin
         fail($sformatf("no egress restart seen after the lock at %0t ns", model.restart_time));
         model.restart_pending = 0;
+      end
+      if (mode != M_OFF && !undecided && model.resume_due() >= 0.0 &&
+          $realtime - model.resume_due() > restart_limit) begin
+        fail($sformatf("no egress restart seen after the framing word at %0t ns, the egress stopped at %0t ns",
+                       model.resume_due(), model.tx_stop_time));
+        model.tx_stop_time = -1.0;
       end
       case (mode)
         M_WAIT: begin

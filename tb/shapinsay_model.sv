@@ -7,6 +7,7 @@ package shapinsay_model_pkg;
   localparam int VOTE_DEPTH = 5;
   localparam int HISTORY = VOTE_DEPTH - 1;
   localparam int CTX_BITS = 22 + 8 * HISTORY;
+  localparam int HALVES = (CTX_BITS + 30) / 31;
 
   localparam int ODU_WORDS = 7648;
   localparam int ROW_WORDS = 1912;
@@ -22,21 +23,26 @@ package shapinsay_model_pkg;
   localparam int LOSS = 3;
 
   typedef logic [CTX_BITS-1:0] ctx_data_t;
+  typedef logic [32*HALVES-1:0] ctx_raw_t;
 
   // Pack and unpack context halves
-  function automatic logic [63:0] ctx_pack(ctx_data_t d);
-    logic [61:0] v;
-    v = 62'(d);
-    return {^v[61:31], v[61:31], ^v[30:0], v[30:0]};
+  function automatic ctx_raw_t ctx_pack(ctx_data_t d);
+    logic [31*HALVES-1:0] v;
+    ctx_raw_t raw;
+    v = (31*HALVES)'(d);
+    for (int h = 0; h < HALVES; h++) raw[32*h +: 32] = {^v[31*h +: 31], v[31*h +: 31]};
+    return raw;
   endfunction
 
-  function automatic bit ctx_parity_ok(logic [63:0] raw);
-    return (^raw[31:0]) == 1'b0 && (^raw[63:32]) == 1'b0;
+  function automatic bit ctx_parity_ok(ctx_raw_t raw);
+    for (int h = 0; h < HALVES; h++)
+      if (^raw[32*h +: 32] != 1'b0) return 0;
+    return 1;
   endfunction
 
-  function automatic ctx_data_t ctx_unpack(logic [63:0] raw);
-    logic [61:0] v;
-    v = {raw[62:32], raw[30:0]};
+  function automatic ctx_data_t ctx_unpack(ctx_raw_t raw);
+    logic [31*HALVES-1:0] v;
+    for (int h = 0; h < HALVES; h++) v[31*h +: 31] = raw[32*h +: 31];
     return v[CTX_BITS-1:0];
   endfunction
 
@@ -104,7 +110,8 @@ package shapinsay_model_pkg;
           if (present) begin
             n[18:17] = 2'd0;
             n = ctx_vote(n, w[7:0]);
-          end else if (c[18:17] == 2'd2) begin
+          end else if (c[18]) begin
+            // A loss of 3, which only a host write stores, counts as 2
             n[1:0] = 2'd0;
             n[18:17] = 2'd0;
             alarm = 1;
@@ -129,16 +136,18 @@ package shapinsay_model_pkg;
   endfunction
 
   // Values held over time, for reads that race the pipeline
+  typedef logic [95:0] log_value_t;
+
   class value_log;
     realtime t[$];
-    logic [63:0] v[$];
+    log_value_t v[$];
 
-    function new(logic [63:0] v0);
+    function new(log_value_t v0);
       t.push_back($realtime);
       v.push_back(v0);
     endfunction
 
-    function void note(logic [63:0] x);
+    function void note(log_value_t x);
       if (v[$] === x) return;
       t.push_back($realtime);
       v.push_back(x);
@@ -148,12 +157,12 @@ package shapinsay_model_pkg;
       end
     endfunction
 
-    function logic [63:0] now();
+    function log_value_t now();
       return v[$];
     endfunction
 
     // Any one value held during [t0, t1]
-    function bit seen_whole(logic [63:0] got, realtime t0, realtime t1, logic [63:0] mask);
+    function bit seen_whole(log_value_t got, realtime t0, realtime t1, log_value_t mask);
       for (int i = 0; i < v.size(); i++) begin
         realtime held_until;
         held_until = (i + 1 < v.size()) ? t[i+1] : t1 + 1.0;
@@ -163,9 +172,9 @@ package shapinsay_model_pkg;
     endfunction
 
     // Each bit at a value it held during [t0, t1]
-    function bit seen_bits(logic [63:0] got, realtime t0, realtime t1, logic [63:0] mask);
-      logic [63:0] any_one;
-      logic [63:0] all_one;
+    function bit seen_bits(log_value_t got, realtime t0, realtime t1, log_value_t mask);
+      log_value_t any_one;
+      log_value_t all_one;
       any_one = '0;
       all_one = '1;
       for (int i = 0; i < v.size(); i++) begin
@@ -189,7 +198,17 @@ package shapinsay_model_pkg;
     bit data_frame;
     int fpos;
     logic [2:0] mfi;
+    int sub;
   } tx_entry_t;
+
+  // Framing word that can restart the egress: a lock, or a frame started in lock or loss
+  typedef struct {
+    realtime t;
+    int slot;
+    logic [2:0] mfi;
+    bit lock;
+    int writes[4];
+  } fg_event_t;
 
   // Transmit calendar write not yet seen by the mapper
   typedef struct {
@@ -226,8 +245,8 @@ package shapinsay_model_pkg;
     value_log tx_ctx_log[256];
 
     // Contexts
-    logic [63:0] rx_ctx[256];
-    logic [63:0] tx_ctx[256];
+    ctx_raw_t rx_ctx[256];
+    ctx_raw_t tx_ctx[256];
 
     // Reset state
     bit ready;
@@ -246,18 +265,31 @@ package shapinsay_model_pkg;
     int frame_slot;
     logic [2:0] frame_mfi;
     int next_slot;
+
+    // Slots on the ingress side
     // Each slot keeps its last two frames, so that an egress step that the checker takes late
-    // still reads and clears the frame that the chip read at the time
+    // still reads the frame that the chip read at the time.
     logic [15:0] buffer[4][2][256];
     int slot_writes[4];
-    bit slot_valid[4];
+    int slot_ended[4];
+    realtime slot_end_time[4];
 
-    // Restart waiting to be seen on egress
+    // Slots on the egress side
+    int slot_used[4];
+    bit slot_forced[4];
+    int slot_forced_frame[4];
+
+    // Race window, from an ingress framing word at the receive pins to an egress one at the transmit pins
+    // Below race_low the chip took the ingress word after the egress one, above race_high before it.
+    realtime race_low;
+    realtime race_high;
+
+    // Framing words that can restart the egress, and a restart due after a lock
+    fg_event_t fg_events[$];
+    fg_event_t lock_event;
     bit restart_pending;
-    int restart_slot;
     logic [2:0] restart_mfi;
     realtime restart_time;
-    int restart_frames;
 
     // Egress mapper
     int tx_odu_pos;
@@ -268,16 +300,24 @@ package shapinsay_model_pkg;
     int tx_version;
     bit tx_running;
     bit tx_data_frame;
+    realtime tx_now;
+    realtime tx_stop_time;
+    int tx_choice;
     cal_pending_t cal_pending[$];
     int cal_window;
 
-    // Egress snapshot for an undecided restart
-    logic [63:0] snap_ctx[256];
+    // Egress snapshot for an undecided restart or slot
+    ctx_raw_t snap_ctx[256];
     logic [255:0] snap_alarm;
     logic [5:0] snap_events;
-    int snap_state[9];
+    int snap_state[13];
     logic [15:0] snap_cal[256];
     cal_pending_t snap_pending[$];
+    int snap_used[4];
+    bit snap_forced[4];
+    int snap_forced_frame[4];
+    realtime snap_stop_time;
+    realtime snap_time;
 
     // Counters
     int rx_hits;
@@ -286,7 +326,9 @@ package shapinsay_model_pkg;
     int processed_frames;
     int lock_count;
     int hunt_returns;
+    int bad_framing;
     int restarts_seen;
+    int resumes_seen;
     int tx_data_frames;
     int cal_undecided;
 
@@ -309,8 +351,10 @@ package shapinsay_model_pkg;
       bist = 0;
       fast_line = 0;
       cal_window = 80;
+      race_low = 100.0;
+      race_high = 400.0;
       tx_version = 0;
-      for (int k = 0; k < 4; k++) slot_writes[k] = 0;
+      tx_choice = -1;
       forget_calendars();
       power_on();
     endfunction
@@ -351,8 +395,17 @@ package shapinsay_model_pkg;
       bad_run = 0;
       frame_active = 0;
       next_slot = 0;
-      for (int k = 0; k < 4; k++) slot_valid[k] = 0;
+      for (int k = 0; k < 4; k++) begin
+        slot_writes[k] = 0;
+        slot_ended[k] = 0;
+        slot_end_time[k] = 0.0;
+        slot_used[k] = 0;
+        slot_forced[k] = 0;
+        slot_forced_frame[k] = 0;
+      end
+      fg_events.delete();
       restart_pending = 0;
+      tx_stop_time = -1.0;
       tx_odu_pos = 0;
       tx_fg_known = 0;
       tx_fpos = 0;
@@ -365,8 +418,8 @@ package shapinsay_model_pkg;
         void'(cal_pending.pop_front());
       end
       for (int s = 0; s < 256; s++) begin
-        ctx_store(0, s, 64'h0);
-        ctx_store(1, s, 64'h0);
+        ctx_store(0, s, '0);
+        ctx_store(1, s, '0);
       end
       hunter_log.note(HUNT);
       ready_log.note(0);
@@ -422,7 +475,7 @@ package shapinsay_model_pkg;
       note_alarms();
     endfunction
 
-    function void ctx_store(bit tx, int s, logic [63:0] raw);
+    function void ctx_store(bit tx, int s, ctx_raw_t raw);
       if (tx) begin
         tx_ctx[s] = raw;
         tx_ctx_log[s].note(raw);
@@ -434,7 +487,7 @@ package shapinsay_model_pkg;
 
     // Apply one hit to a context and give the egress word
     function logic [15:0] hit(bit tx, int s, logic [2:0] m, logic [15:0] w, bit commit);
-      logic [63:0] raw;
+      ctx_raw_t raw;
       ctx_data_t c;
       ctx_data_t n;
       bit bad;
@@ -471,14 +524,32 @@ package shapinsay_model_pkg;
       rx_payload(data);
     endfunction
 
-    function void start_frame(logic [2:0] m, bit valid);
+    function void start_frame(logic [2:0] m);
       frame_active = 1;
       frame_slot = next_slot;
       slot_writes[frame_slot]++;
       frame_mfi = m;
       next_slot = (next_slot + 1) % 4;
       processed_frames++;
-      if (valid) slot_valid[frame_slot] = 1;
+    endfunction
+
+    // Frame written in full, at the framing word in lock or loss that follows it
+    function void end_frame();
+      slot_ended[frame_slot] = slot_writes[frame_slot];
+      slot_end_time[frame_slot] = $realtime;
+    endfunction
+
+    // Keep a framing word that can restart the egress
+    function void note_fg_event(bit lock);
+      fg_event_t e;
+      e.t = $realtime;
+      e.slot = frame_slot;
+      e.mfi = frame_mfi;
+      e.lock = lock;
+      for (int k = 0; k < 4; k++) e.writes[k] = slot_writes[k];
+      fg_events.push_back(e);
+      if (fg_events.size() > 16) void'(fg_events.pop_front());
+      if (lock) lock_event = e;
     endfunction
 
     function void rx_payload(logic [15:0] w);
@@ -488,7 +559,7 @@ package shapinsay_model_pkg;
           exp_mfi = w[2:0];
           good_run = 1;
           since_fas = 0;
-          start_frame(w[2:0], 0);
+          start_frame(w[2:0]);
           hunter_log.note(hunter);
         end
         return;
@@ -514,28 +585,21 @@ package shapinsay_model_pkg;
       good = is_framing(w) && w[2:0] == exp_mfi + 3'd1;
       since_fas = 0;
       frame_active = 0;
+      if (!good && (hunter == LOCK || hunter == LOSS)) bad_framing++;
       case (hunter)
         PRE_LOCK: begin
           if (good) begin
             exp_mfi = exp_mfi + 3'd1;
             good_run++;
+            start_frame(exp_mfi);
             if (good_run == 3) begin
-              int k;
               hunter = LOCK;
               bad_run = 0;
               lock_count++;
-              start_frame(exp_mfi, 1);
-              k = frame_slot;
-              slot_valid[(k + 2) % 4] = 1;
-              slot_valid[(k + 3) % 4] = 1;
-              slot_valid[(k + 1) % 4] = 0;
               restart_pending = 1;
-              restart_slot = (k + 2) % 4;
               restart_mfi = exp_mfi - 3'd2;
               restart_time = $realtime;
-              restart_frames = processed_frames;
-            end else begin
-              start_frame(exp_mfi, 0);
+              note_fg_event(1);
             end
           end else begin
             hunter = HUNT;
@@ -543,18 +607,22 @@ package shapinsay_model_pkg;
         end
         LOCK: begin
           exp_mfi = exp_mfi + 3'd1;
+          end_frame();
           if (!good) begin
             hunter = LOSS;
             bad_run = 1;
           end
-          start_frame(exp_mfi, 1);
+          start_frame(exp_mfi);
+          note_fg_event(0);
         end
         LOSS: begin
           exp_mfi = exp_mfi + 3'd1;
+          end_frame();
           if (good) begin
             hunter = LOCK;
             bad_run = 0;
-            start_frame(exp_mfi, 1);
+            start_frame(exp_mfi);
+            note_fg_event(0);
           end else begin
             bad_run++;
             if (bad_run == 4) begin
@@ -562,7 +630,8 @@ package shapinsay_model_pkg;
               set_event(5);
               hunt_returns++;
             end else begin
-              start_frame(exp_mfi, 1);
+              start_frame(exp_mfi);
+              note_fg_event(0);
             end
           end
         end
@@ -578,22 +647,60 @@ package shapinsay_model_pkg;
       return hit(1, s, tx_mfi, buffer[tx_slot][tx_version % 2][entry[7:0]], commit);
     endfunction
 
+    // Slot of an egress frame that starts now: 1 valid, 0 not, -1 inside the race window
+    function int slot_state(int s, output int frame);
+      realtime margin;
+      if (slot_forced[s]) begin
+        frame = slot_forced_frame[s];
+        return 1;
+      end
+      frame = slot_ended[s];
+      if (slot_ended[s] <= slot_used[s]) return 0;
+      margin = tx_now - slot_end_time[s];
+      if (margin >= race_high) return 1;
+      if (margin < race_low) return 0;
+      return -1;
+    endfunction
+
+    // The next egress word is a framing word whose slot the margin does not decide
+    function bit slot_open();
+      int frame;
+      if (!tx_fg_known || tx_fpos != 0 || !tx_running) return 0;
+      if ((tx_odu_pos % ROW_WORDS) < ROW_OVERHEAD) return 0;
+      return slot_state(tx_slot, frame) < 0;
+    endfunction
+
     // Step the egress mapper by one word; commit advances it
     function tx_entry_t tx_step(bit commit, logic [15:0] observed);
       tx_entry_t e;
       bit running;
       bit data_frame;
+      int frame;
       e.frame = (tx_odu_pos == 0);
       e.payload = (tx_odu_pos % ROW_WORDS) >= ROW_OVERHEAD;
       e.framing = 0;
       e.word = 16'h0000;
       e.fpos = tx_fpos;
       e.mfi = tx_mfi;
+      e.sub = -1;
       running = tx_running;
       data_frame = tx_data_frame;
+      frame = tx_version;
       if (e.payload && tx_fg_known) begin
         if (tx_fpos == 0) begin
-          if (running && !slot_valid[tx_slot]) running = 0;
+          int state;
+          state = slot_state(tx_slot, frame);
+
+          // Inside the race window the checker chooses
+          // Steps over a line reset come without a choice and take the middle of the window.
+          if (state < 0 && tx_choice >= 0) begin
+            state = tx_choice;
+          end else if (state < 0) begin
+            state = (tx_now - slot_end_time[tx_slot] >= (race_low + race_high) / 2.0);
+            if (commit) $display("%0t ns: slot %0d inside the race window without a choice, taken as %0s", $realtime,
+                                 tx_slot, state ? "valid" : "not valid");
+          end
+          if (state == 0) running = 0;
           data_frame = running;
           e.word = {FAS, tx_mfi};
           e.framing = 1;
@@ -624,6 +731,7 @@ package shapinsay_model_pkg;
             end
           end
           e.word = position_word(entry, commit);
+          if (tx_prov[entry[15:8]]) e.sub = entry[15:8];
         end
       end
       e.data_frame = data_frame;
@@ -637,12 +745,19 @@ package shapinsay_model_pkg;
           end
         end
         if (e.payload && tx_fg_known) begin
-          if (tx_fpos == 0) tx_version = slot_writes[tx_slot];
-          if (tx_fpos == 0 && data_frame) tx_data_frames++;
+          if (tx_fpos == 0) begin
+            tx_version = frame;
+            tx_choice = -1;
+            if (tx_running && !running) tx_stop_time = tx_now;
+            if (data_frame) tx_data_frames++;
+          end
           tx_running = running;
           tx_data_frame = data_frame;
+
+          // The end of the frame ends the validity of its slot
           if (tx_fpos == 256) begin
-            if (slot_writes[tx_slot] == tx_version) slot_valid[tx_slot] = 0;
+            slot_forced[tx_slot] = 0;
+            slot_used[tx_slot] = data_frame ? tx_version : slot_ended[tx_slot];
             tx_mfi = tx_mfi + 3'd1;
             tx_slot = (tx_slot + 1) % 4;
             tx_fpos = 0;
@@ -662,6 +777,7 @@ package shapinsay_model_pkg;
       tx_fpos = 0;
       tx_running = 0;
       tx_data_frame = 0;
+      tx_stop_time = -1.0;
     endfunction
 
     // First egress frame after ready, at the first payload word with MFI 0 and slot 0
@@ -673,6 +789,7 @@ package shapinsay_model_pkg;
       tx_slot = 0;
       tx_running = 0;
       tx_data_frame = 0;
+      tx_stop_time = -1.0;
     endfunction
 
     function void tx_learn(logic [2:0] mfi);
@@ -681,36 +798,82 @@ package shapinsay_model_pkg;
       tx_mfi = mfi;
       tx_running = 0;
       tx_data_frame = 0;
+      tx_stop_time = -1.0;
     endfunction
 
-    // Egress restart as seen at the pins
-    function void tx_restart();
+    // Framing word that a restart with this MFI follows, if one can be seen now
+    // A lock restarts the egress whatever it does. A stopped egress restarts at the first framing
+    // word in lock or loss that the chip took after the stop, and the race window gives the words
+    // that can be the first.
+    function bit restart_cause(logic [2:0] mfi, output fg_event_t cause);
+      if (restart_pending && mfi == restart_mfi) begin
+        cause = lock_event;
+        return 1;
+      end
+      if (tx_stop_time < 0.0 || tx_running) return 0;
+      foreach (fg_events[i]) begin
+        realtime margin;
+        margin = tx_stop_time - fg_events[i].t;
+        if (margin < race_high) begin
+          if (fg_events[i].mfi - 3'd2 == mfi) begin
+            cause = fg_events[i];
+            return 1;
+          end
+          if (margin < race_low) return 0;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Time of the framing word after which a restart of a stopped egress is due, or -1
+    function realtime resume_due();
+      if (tx_stop_time < 0.0 || tx_running) return -1.0;
+      foreach (fg_events[i])
+        if (tx_stop_time - fg_events[i].t < race_low) return fg_events[i].t;
+      return -1.0;
+    endfunction
+
+    // Egress restart as seen at the pins: slots k - 2 and k - 1 valid, k and k + 1 not
+    function void tx_restart(fg_event_t cause);
       int k;
-      k = (restart_slot + 2) % 4;
+      k = cause.slot;
       tx_fg_known = 1;
       tx_fpos = 0;
-      tx_mfi = restart_mfi;
-      tx_slot = restart_slot;
+      tx_mfi = cause.mfi - 3'd2;
+      tx_slot = (k + 2) % 4;
       tx_running = 1;
       tx_data_frame = 0;
-      slot_valid[(k + 2) % 4] = 1;
-      slot_valid[(k + 3) % 4] = 1;
-      slot_valid[k] = 1;
-      if (processed_frames == restart_frames) slot_valid[(k + 1) % 4] = 0;
-      restart_pending = 0;
+      tx_stop_time = -1.0;
+      for (int j = 0; j < 4; j++) begin
+        slot_used[j] = cause.writes[j];
+        slot_forced[j] = 0;
+      end
+      slot_used[k] = cause.writes[k] - 1;
+      for (int j = 2; j < 4; j++) begin
+        slot_forced[(k + j) % 4] = 1;
+        slot_forced_frame[(k + j) % 4] = cause.writes[(k + j) % 4];
+      end
+      if (restart_pending && cause.t >= lock_event.t) restart_pending = 0;
       restarts_seen++;
+      if (!cause.lock) resumes_seen++;
       running_log.note(1);
     endfunction
 
-    // Keep and restore the egress state around an undecided restart
+    // Keep and restore the egress state around an undecided restart or slot
     function void save_tx();
       snap_ctx = tx_ctx;
       snap_alarm = tx_alarm;
       snap_events = events;
       snap_cal = tx_cal;
       snap_pending = cal_pending;
+      snap_used = slot_used;
+      snap_forced = slot_forced;
+      snap_forced_frame = slot_forced_frame;
+      snap_stop_time = tx_stop_time;
+      snap_time = $realtime;
       snap_state = '{tx_odu_pos, int'(tx_fg_known), tx_fpos, int'(tx_mfi), tx_slot, int'(tx_running),
-                     int'(tx_data_frame), tx_hits, tx_version};
+                     int'(tx_data_frame), tx_hits, tx_version, tx_data_frames, restarts_seen, resumes_seen,
+                     int'(restart_pending)};
     endfunction
 
     function void restore_tx();
@@ -721,6 +884,10 @@ package shapinsay_model_pkg;
       note_alarms();
       tx_cal = snap_cal;
       cal_pending = snap_pending;
+      slot_used = snap_used;
+      slot_forced = snap_forced;
+      slot_forced_frame = snap_forced_frame;
+      tx_stop_time = snap_stop_time;
       tx_odu_pos = snap_state[0];
       tx_fg_known = snap_state[1][0];
       tx_fpos = snap_state[2];
@@ -730,6 +897,13 @@ package shapinsay_model_pkg;
       tx_data_frame = snap_state[6][0];
       tx_hits = snap_state[7];
       tx_version = snap_state[8];
+      tx_data_frames = snap_state[9];
+      restarts_seen = snap_state[10];
+      resumes_seen = snap_state[11];
+
+      // A lock since the snapshot stays pending
+      if (!(restart_pending && restart_time > snap_time)) restart_pending = snap_state[12][0];
+      tx_choice = -1;
       running_log.note(tx_running);
     endfunction
 
@@ -777,21 +951,28 @@ package shapinsay_model_pkg;
           if (tx_running || restart_pending) cal_pending.push_back(w);
           else tx_cal[w.q] = w.value;
         end
-      end else if ((a >= 'h2000 && a <= 'h21FF) || (a >= 'h2400 && a <= 'h25FF)) begin
+      end else if (is_ctx_address(a)) begin
         bit tx;
         int half;
         int s;
+        ctx_raw_t raw;
         tx = a >= 'h2400;
-        half = (a >> 8) & 1;
+        half = (a >> 8) & 3;
         s = a & 'hFF;
         if (ctx_blocked()) return;
         if (tx ? tx_enable() : rx_enable()) begin
           set_event(2);
           return;
         end
-        if (tx) ctx_store(1, s, half ? {data, tx_ctx[s][31:0]} : {tx_ctx[s][63:32], data});
-        else ctx_store(0, s, half ? {data, rx_ctx[s][31:0]} : {rx_ctx[s][63:32], data});
+        raw = tx ? tx_ctx[s] : rx_ctx[s];
+        raw[32*half +: 32] = data;
+        ctx_store(tx, s, raw);
       end
+    endfunction
+
+    // Context halves of both directions
+    function bit is_ctx_address(int a);
+      return (a >= 'h2000 && a < 'h2000 + 'h100 * HALVES) || (a >= 'h2400 && a < 'h2400 + 'h100 * HALVES);
     endfunction
 
     // Check one host read against what the chip may return over [t0, t1]
@@ -842,23 +1023,22 @@ package shapinsay_model_pkg;
           if (!rx_cal_known[p]) return got[31:9] == 0;
         end
         return got == expected;
-      end else if ((a >= 'h2000 && a <= 'h21FF) || (a >= 'h2400 && a <= 'h25FF)) begin
+      end else if (is_ctx_address(a)) begin
         bit tx;
         int half;
         int s;
         value_log log;
         tx = a >= 'h2400;
-        half = (a >> 8) & 1;
+        half = (a >> 8) & 3;
         s = a & 'hFF;
         log = tx ? tx_ctx_log[s] : rx_ctx_log[s];
-        expected = half ? log.now()[63:32] : log.now()[31:0];
+        expected = log.now()[32*half +: 32];
         if (ctx_blocked()) begin
           expected = 0;
           return got == 0;
         end
         if (fast_line && got == 0) return 1;
-        return log.seen_whole(half ? {got, 32'h0} : {32'h0, got}, t0, t1,
-                              half ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF);
+        return log.seen_whole(log_value_t'(got) << (32 * half), t0, t1, log_value_t'(32'hFFFFFFFF) << (32 * half));
       end
       return got == expected;
     endfunction

@@ -453,6 +453,137 @@ module shapinsay_tb;
     for (int i = 0; i < 20; i++) spi_check(15'h0002);
     if (line.restarts != 2) fail($sformatf("%0d egress restarts, expected 2", line.restarts));
     final_checks();
+
+    // Early rx_frame markers that slow the receive payload
+    for (int i = 0; i < 3; i++) slip_burst();
+    slip_steady();
+  endtask
+
+  // Random plan of 4 to 40 sub-slots, each on one or two random positions with a phase of its own
+  int plan_subs[$];
+
+  task automatic slip_plan();
+    logic [31:0] data;
+    logic [255:0] prov;
+    int unused;
+    plan_subs.delete();
+    for (int p = 0; p < 256; p++) line.set_sub(p, -1);
+    repeat ($urandom_range(4, 40)) begin
+      int s;
+      do s = $urandom_range(0, 255); while (s inside {plan_subs});
+      plan_subs.push_back(s);
+      line.phase_of[s] = 3'($urandom_range(0, 7));
+      line.oh_period[s] = 64;
+      repeat ($urandom_range(1, 2)) begin
+        int p;
+        do p = $urandom_range(0, 255); while (line.line_sub[p] >= 0);
+        line.set_sub(p, s);
+      end
+    end
+    line.map_done();
+    unused = 0;
+    while (unused inside {plan_subs}) unused++;
+    prov = '0;
+    foreach (plan_subs[i]) prov[plan_subs[i]] = 1'b1;
+    $display("%0t ns: plan of %0d sub-slots", $realtime, plan_subs.size());
+
+    // Bring the chip up from reset
+    line.garbage_next = 1;
+    chip_reset(100.0);
+    #(300.0);
+    do spi_read(15'h0002, data); while (!data[2]);
+    for (int p = 0; p < 256; p++)
+      spi_write(15'h1000 + 15'(p), {23'h0, line.line_sub[p] >= 0, 8'((line.line_sub[p] >= 0) ? line.line_sub[p] : p)});
+    for (int q = 0; q < 256; q++)
+      spi_write(15'h1100 + 15'(q), {16'h0, 8'((line.line_sub[q] >= 0) ? line.line_sub[q] : unused), 8'(q)});
+    write_tx_prov(prov);
+    spi_write(15'h0001, 32'h3);
+    for (int s = 0; s < 256; s++) line.sub_words[s] = 0;
+
+    // Frame until every sub-slot has voted its overhead
+    start_traffic();
+    wait_fg_frames(8 * (VOTE_DEPTH + 2));
+    status_is(32'hE);
+    foreach (plan_subs[i])
+      if (line.sub_words[plan_subs[i]] == 0) fail($sformatf("no data words of sub-slot %0d on egress", plan_subs[i]));
+  endtask
+
+  task automatic wait_fg_frames(int n);
+    int target;
+    target = line.frame_count + n;
+    while (line.frame_count < target) #(1000.0);
+  endtask
+
+  // Read STATUS, which the model also checks, and expect one value
+  task automatic status_is(logic [31:0] value);
+    logic [31:0] data;
+    spi_read(15'h0002, data);
+    if (data !== value) fail($sformatf("STATUS %h, expected %h", data, value));
+  endtask
+
+  // Burst of nine-word ODU0 frames with one payload word each, then regular frames again
+  task automatic slip_burst();
+    int bad;
+    int returns;
+    int frames;
+    int restarts;
+    realtime length;
+    slip_plan();
+    bad = model.bad_framing;
+    returns = model.hunt_returns;
+    restarts = line.restarts;
+    length = $urandom_range(3, 8) * FG_WORDS * line.rx_period;
+    $display("%0t ns: burst of short ODU0 frames for %0.0f ns", $realtime, length);
+    line.odu_words = 9;
+    line.odu_restart = 1;
+    #(length);
+
+    // Check the recovery over five multiframes
+    line.odu_words = ODU_WORDS;
+    line.odu_restart = 1;
+    frames = model.tx_data_frames;
+    $display("%0t ns: regular frames, %0d egress restarts in the burst", $realtime, line.restarts - restarts);
+    for (int i = 0; i < 4; i++) spi_check(15'h0002);
+    wait_fg_frames(40);
+    status_is(32'hE);
+    spi_check(15'h0003);
+    spi_check(15'h0004);
+    $display("%0t ns: %0d data frames after the burst", $realtime, model.tx_data_frames - frames);
+    if (model.tx_data_frames - frames < 30) fail("egress carries no data after the burst");
+    if (model.bad_framing != bad || model.hunt_returns != returns || model.events[5])
+      fail("hunter left lock in the burst");
+  endtask
+
+  // ODU0 frames 1800 words short for 3.7 ms, so that the egress gains on the receive payload
+  task automatic slip_steady();
+    int bad;
+    int resumes;
+    realtime ends;
+    slip_plan();
+    bad = model.bad_framing;
+    resumes = line.resumes;
+    $display("%0t ns: ODU0 frames of 5848 words", $realtime);
+    line.odu_words = 5848;
+    line.odu_restart = 1;
+    ends = $realtime + 3.7e6;
+    while ($realtime < ends) begin
+      int frames;
+      logic [31:0] data;
+      frames = model.tx_data_frames;
+      #(100000.0);
+      spi_read(15'h0002, data);
+      if (data[1:0] !== 2'd2) fail($sformatf("STATUS %h in the slip, hunter not in lock", data));
+      if (model.tx_data_frames - frames < 30)
+        fail($sformatf("%0d data frames in 100 us of slip", model.tx_data_frames - frames));
+    end
+    line.odu_words = ODU_WORDS;
+    line.odu_restart = 1;
+    $display("%0t ns: slip over, %0d egress restarts after a stop, %0d slot races, %0d taken back, %0d unconfirmed",
+             $realtime, line.resumes - resumes, line.slot_races, line.slot_rollbacks, line.slot_unconfirmed);
+    if (line.resumes == resumes) fail("no egress restart after a stop in the slip");
+    if (model.bad_framing != bad || model.events[5]) fail("hunter left lock in the slip");
+    spi_check(15'h0003);
+    final_checks();
   endtask
 
   // Vote: one sub-slot at distances 1 to 5, and one with two positions
@@ -1190,7 +1321,10 @@ module shapinsay_tb;
   // Watchdog
   initial begin
     realtime limit;
-    limit = 3.0e6;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit = (name == "hunt") ? 15.0e6 : 3.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     fail("watchdog");
