@@ -13,10 +13,10 @@ The plan was reviewed against the requirements before design work started, and a
      - fix
      - covered by
    * - R1
-     - A four-frame buffer cannot align sub-slots of multiframe phases 0 and 4 to one egress multiframe, and a reader four frames behind reads the entry being written.
+     - A four-frame buffer cannot align sub-slots of multiframe phases 0 and 4 to one egress multiframe, and a reader four frames behind reads the entry being written. Early ``rx_frame`` markers slow the receive payload while the hunter stays in lock, so an egress that counts a slot as valid from the start of its ingress frame reads entries not yet written.
      - high
-     - The egress frame runs exactly two fine-grain frames behind the ingress frame, with one offset for all sub-slots set at lock. Each sub-slot keeps its own phase on egress.
-     - run ``remap`` (phases 0, 4 and 7, remap of source position 255 to egress position 0); assertion that buffer ports A and B never use one address in one cycle
+     - The egress frame runs two fine-grain frames behind the ingress frame, with one offset for all sub-slots set at each restart. Each sub-slot keeps its own phase on egress. A slot is valid only once its ingress frame is written in full, and a mapper that has stopped in lock or loss restarts at the next framing word.
+     - run ``remap`` (phases 0, 4 and 7, remap of source position 255 to egress position 0); run ``hunt`` (a burst of short ODU0 frames and a steady slip of early markers); assertions that buffer ports A and B never use one address in one cycle and that the ingress never starts a slot that the running egress has not finished reading
    * - R2
      - With the buffer offset held in the transmit context, the buffer read falls inside the transmit loop, and read issue to write-back grows to six cycles, past the limit of five.
      - high

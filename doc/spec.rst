@@ -70,15 +70,15 @@ The hunter looks for the framing word in the payload stream. A framing word is g
    * - state
      - action
    * - hunt (0)
-     - every payload word is compared with the pattern (the MFI is not judged); a match enters pre-lock with that word's MFI
+     - every payload word is compared with the pattern (the MFI is not judged); a match enters pre-lock with that word's MFI and counts as the first good framing word
    * - pre-lock (1)
      - the word 257 payload words after the last framing word is judged; good, it counts; the third good framing word in a row enters lock; bad, it returns to hunt and the search resumes with the next word
    * - lock (2)
      - each framing word is judged; bad enters loss
    * - loss (3)
-     - good returns to lock; the fourth bad framing word in a row returns to hunt
+     - good returns to lock; the fourth bad framing word in a row returns to hunt, and the search resumes with the next word
    * - lock, loss
-     - the expected MFI advances by one each frame, good or bad
+     - the expected MFI advances by one each frame, good or bad, and a frame processed in lock or loss has the expected MFI as its MFI m
 
 The fine-grain frame that follows a framing word is processed when that framing word leaves the hunter in pre-lock, lock or loss. The hunter returns to hunt on the fourth bad framing word, and that frame is not processed. ``EVENTS`` bit 5 is set when the hunter goes from lock or loss to hunt.
 
@@ -122,7 +122,7 @@ Each direction keeps a context for each of its 256 sub-slots. ``VOTE_DEPTH`` (D)
      - 8 (D - 1)
      - the last D - 1 overhead values, youngest first
 
-The fields are packed in this order from bit 0 into a data vector of 22 + 8 (D - 1) bits. The context is stored as 32-bit halves, each with 31 data bits (bits 30:0 of half 0 are data bits 30:0, bits 30:0 of half 1 are data bits 61:31) and an even parity bit in bit 31, so that each half has an even number of ones. At the planned D = 5 the data is 54 bits and fills two halves. D up to 6 fits in two halves, and D = 7 needs a third. A context of all zeros is the cleared state.
+The fields are packed in this order from bit 0 into a data vector of 22 + 8 (D - 1) bits. The context is stored as 32-bit halves, each with 31 data bits (bits 30:0 of half 0 are data bits 30:0, bits 30:0 of half 1 are data bits 61:31) and an even parity bit in bit 31, so that each half has an even number of ones. At the planned D = 5 the data is 54 bits and fills two halves. D up to 6 fits in two halves, and D = 7 needs a third. A context of all zeros is the cleared state. An update writes zeros to the bits above the data vector, and a host write stores them as written.
 
 A hit is one enabled position of the sub-slot, taken in frame order. It is the first hit in its frame when ``last_frame`` bit 3 is clear or bits 2:0 differ from the frame's MFI m. Every hit sets ``last_frame`` to {1, m}, and only a first hit changes the other fields. With word w, "overhead present" means that w is an overhead word for that frame (marker in bits 15:11 and bits 10:8 equal to m).
 
@@ -146,7 +146,7 @@ A hit is one enabled position of the sub-slot, taken in frame order. It is the f
      - ``loss`` = 0, vote on w[7:0]
    * - aligned
      - m = ``phase``, no overhead
-     - ``loss`` + 1; at 3, ``state`` = hunt, ``loss`` = 0 and the sub-slot's alarm is set
+     - ``loss`` + 1; at 3, ``state`` = hunt, ``loss`` = 0 and the sub-slot's alarm is set; a ``loss`` of 3, which only a host write can store, behaves as 2
    * - any
      - otherwise
      - no change
@@ -155,7 +155,7 @@ A vote on value v sets ``accepted`` to v when every entry of ``history`` equals 
 
 When a context read from the macro has a parity error in any half, the update starts from the cleared context instead, the sub-slot's alarm is set, and ``EVENTS`` bit 3 (receive) or 4 (transmit) is set. A forwarded context is not checked.
 
-Receive alarms are set only by the two events above. With ``RX_ENABLE`` at 0, no receive context changes and no receive alarm is set, while the hunter and the buffer writes go on. The receive contexts give the host each sub-slot's alignment and overhead, and they do not feed the transmit direction.
+Receive alarms are set only by the two events above. With ``RX_ENABLE`` at 0, no receive context is read, so no receive context changes and no parity error, alarm or event is reported, while the hunter and the buffer writes go on. The receive contexts give the host each sub-slot's alignment and overhead, and they do not feed the transmit direction.
 
 Alignment buffer
 ----------------
@@ -170,9 +170,11 @@ Egress frames
 
 The egress mapper builds the transmit ODU0 frames and, in their payload, egress fine-grain frames of 257 words. The framing word is ``16'hF628`` plus the egress MFI, which advances by one each egress frame. The egress frame timing runs from the transmit FIFO's fill level and not from the receive side.
 
-The egress frame runs exactly two fine-grain frames behind the ingress frame. When the hunter enters lock on the framing word of the ingress frame in slot k with MFI m, the mapper restarts its fine-grain frame: its next payload word is the framing word of an egress frame with MFI m - 2 that reads slot k - 2 (modulo 4 and 8), so the egress frame before it is cut short. The frames in slots k - 2 and k - 1 were processed in pre-lock and are complete. Every later egress frame reads the next slot.
+The egress frame runs two fine-grain frames behind the ingress frame. The mapper restarts its fine-grain frame on the framing word of the ingress frame in slot k with MFI m in two cases: when the hunter steps from pre-lock to lock, and when the mapper has stopped and the hunter processes that framing word in lock or loss. Its next payload word is then the framing word of an egress frame with MFI m - 2 that reads slot k - 2 (modulo 4 and 8), so the egress frame before it is cut short. Every later egress frame reads the next slot. A return from loss to lock restarts nothing by itself.
 
-A slot is valid from the time an ingress frame is processed into it in lock or loss, or at the restart for slots k - 2 and k - 1, until the egress frame that reads it has ended. At a restart, slots k - 2, k - 1 and k are valid and slot k + 1 is not. The mapper is running from a restart until an egress frame starts on a slot that is not valid, which happens two frames after the hunter has returned to hunt. ``STATUS.EGRESS_RUNNING`` shows it.
+A slot becomes valid when its ingress frame has been written in full, which is at the framing word that ends the frame in lock or loss (the one that returns the hunter to hunt included). It stays valid until the egress frame that reads it has ended. At a restart exactly slots k - 2 and k - 1 are valid, since their frames are complete. The mapper is running from a restart until an egress frame starts on a slot that is not valid. ``STATUS.EGRESS_RUNNING`` shows it.
+
+The mapper stops two frames after the hunter has returned to hunt, and also when early ``rx_frame`` markers have slowed the receive payload until the egress reaches a slot whose frame is not yet written. In lock or loss it then restarts at the next framing word, or at the one after it when the stop falls in the same core cycle, so the egress carries data again within two ingress frames. The frames around such a restart are cut short or sent twice. The ingress can never gain a frame on the egress, because ``tx_clk`` is ``rx_clk`` returned and an early marker only removes payload words, so no slot is written again before its egress frame has ended.
 
 The first egress frame after the core is ready starts at the first payload word of the first transmit ODU0 frame, with MFI 0 and slot 0. Every egress frame, data or idle, ends the validity of its slot when the next egress frame starts, unless that next frame is a restart.
 
@@ -200,7 +202,7 @@ Each provisioned position of a data frame is a hit on the transmit context of s,
    * - aligned, otherwise
      - w
 
-An egress overhead value therefore changes only after D agreeing multiframes, and each sub-slot keeps its own phase on egress. With ``TX_ENABLE`` at 0, every position sends ``16'h0000`` and no transmit context changes.
+An egress overhead value therefore changes only after D agreeing multiframes, and each sub-slot keeps its own phase on egress. With ``TX_ENABLE`` at 0, every position sends ``16'h0000`` and no transmit context is read, so no transmit context changes and no parity error, alarm or event is reported.
 
 Context pipeline
 ----------------
