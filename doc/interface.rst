@@ -26,7 +26,7 @@ Every signal pin has its own pad. Inputs are driven by a board buffer comparable
    * - ``rx_clk``
      - in
      -
-     - receive line clock, 100 MHz, forwarded with the receive data
+     - receive line clock, at most 100 MHz, forwarded with the receive data
    * - ``rx_frame``
      - in
      - ``rx_clk``
@@ -81,7 +81,7 @@ The line pins are source synchronous. A receive word and its ``rx_frame`` are la
 Receive and transmit words
 --------------------------
 
-Every ``rx_clk`` cycle carries one word, so the line delivers exactly one word each 10 ns at the nominal rate. The core can take one word per core cycle, so ``rx_clk`` can run up to the core frequency. ``tx_clk`` is ``rx_clk`` returned, and every ``tx_clk`` cycle carries one transmit word.
+Every ``rx_clk`` cycle carries one word, so the line delivers exactly one word each 10 ns at the nominal rate. ``rx_clk`` runs at most at 100 MHz. ``tx_clk`` is ``rx_clk`` returned, and every ``tx_clk`` cycle carries one transmit word.
 
 The word streams are organized as the specification describes: ODU0 frames of 7648 words with 32 overhead words, whose payload carries fine-grain frames of 257 words. Before the core is ready and while the line is in reset, ``tx_data`` is ``16'h0000`` and ``tx_frame`` is low.
 
@@ -109,11 +109,11 @@ The SPI target works in mode 0 (clock idle low, data sampled on the rising edge)
      -
      - read data bits 31 to 0 sampled by the host on ``spi_miso``
 
-The write takes place once, after edge 48, and needs no further edge of ``spi_sck``: ``spi_cs_n`` can rise as soon as the hold time after edge 48 is met. Edges after 48 in a write frame and after 56 in a read frame are ignored. A frame that ends before edge 48 (write) or edge 16 (read) has no effect.
+The write takes place once, after edge 48 and before edge 16 of the next frame, and needs no further edge of ``spi_sck``: ``spi_cs_n`` can rise as soon as the hold time after edge 48 is met. Edges after 48 in a write frame and after 56 in a read frame are ignored. A frame that ends before edge 48 (write) or edge 16 (read) has no effect.
 
 ``spi_miso`` is launched on the rising edge before the one on which the host samples it, so read data bit 31 appears after edge 24 and bit 0 after edge 55. ``spi_miso`` is low at all other times in a frame and while ``spi_cs_n`` is high. Note that this is the sampling point of a mode 0 host, and only the launch is half a cycle earlier.
 
-The eight turnaround bits give the core 400 ns at 20 MHz to read a calendar or context entry, which needs at most about 171 ns while the line runs at 100 MHz. A read whose data is not back in the SPI clock domain by edge 24 returns zeros. That can happen only when ``rx_clk`` runs faster than 100 MHz, when the pipeline leaves no idle cycle for tens of cycles.
+The eight turnaround bits give the core 400 ns at 20 MHz to read a calendar or context entry, which needs at most about 171 ns.
 
 ``spi_cs_n`` must be high for at least 100 ns between frames and must fall at least 25 ns before edge 1.
 
@@ -215,7 +215,7 @@ Resets
    * - ``rst_n`` low
      - 40 ns
      - everything: registers, line domain, SPI front end, FIFOs, datapath; contexts are cleared after it
-     - ``tx_data`` 0 and ``tx_frame`` low until the core is ready; an SPI frame that overlaps it is dropped
+     - ``tx_data`` 0 and ``tx_frame`` low until the core is ready; a write whose edge 48 came before ``rst_n`` fell takes place or is dropped; every other frame that overlaps ``rst_n`` low is dropped
    * - ``DATAPATH_RESET`` = 1
      - two SPI writes (set, then clear)
      - hunter, voters, mapper, both FIFOs; registers, calendars and ``TX_PROV`` are kept; contexts are cleared after it
@@ -229,11 +229,11 @@ Resets
      - the SPI bit counter and shift registers
      - a write whose edge 48 has passed still takes place once
 
-``rst_n`` is asserted asynchronously. The core and line domains leave reset two of their own clock edges after ``rst_n`` rises, and ``rx_clk`` must run while ``rst_n`` is low. After ``rst_n`` rises or ``DATAPATH_RESET`` returns to 0, the core clears the 256 contexts of each direction, which takes 256 core cycles, and then sets ``STATUS.READY``. Until then the receive side drops line words and the transmit side sends ``16'h0000`` with ``tx_frame`` low.
+``rst_n`` is asserted asynchronously. The core and line domains leave reset two of their own clock edges after ``rst_n`` rises, and ``rx_clk`` must run while ``rst_n`` is low. After ``rst_n`` rises or ``DATAPATH_RESET`` returns to 0, the core clears the 256 contexts of each direction, which takes 256 core cycles, and then sets ``STATUS.READY``. Until then the receive side drops line words and the transmit side sends ``16'h0000`` with ``tx_frame`` low. Words dropped before ``READY`` and in BIST mode set no ``EVENTS`` bit.
 
 Each FIFO is reset from both sides: a line reset or a core reset holds both pointers at zero, and the FIFO takes words again only after both sides have left reset. Words that the line delivers while the FIFO is held are dropped without an overflow.
 
-An SPI frame that overlaps ``rst_n`` low is dropped, and a read returns zeros. The SPI front end is then held until ``spi_cs_n`` has been high after ``rst_n`` rose, so the next frame that starts at least 100 ns after ``rst_n`` rises is taken. A frame that starts earlier is dropped or taken, and the order is free. Raising ``spi_cs_n`` clears only the bit counter and shift registers: the request, its address and write data are held until the core has taken them.
+An SPI write whose edge 48 came before ``rst_n`` fell takes place or is dropped. Every other frame that overlaps ``rst_n`` low is dropped, and a read returns zeros. The SPI front end is then held until ``spi_cs_n`` has been high after ``rst_n`` rose, so the next frame that starts at least 100 ns after ``rst_n`` rises is taken. A frame that starts earlier is dropped or taken, and the order is free. Raising ``spi_cs_n`` clears only the bit counter and shift registers: the request, its address and write data are held until the core has taken them.
 
 During a datapath reset, during the context clear and in BIST mode, context reads return zeros and context writes are dropped. Calendar reads and writes take place as usual, except in BIST mode, where they are dropped and reads return zeros.
 
@@ -264,31 +264,7 @@ Test modes
 
 In scan mode every synchronized reset follows ``rst_n`` directly, the clock gates are open, ``rx_data[15:0]`` are scan inputs and ``tx_data[15:0]`` are scan outputs. The SPI front end is then reset by ``rst_n`` alone and not by ``spi_cs_n``, so it takes one frame after each ``rst_n`` pulse.
 
-Scan chain k shifts in on ``rx_data[k]`` and out on ``tx_data[k]``, one bit per rising edge of its clock. Each chain lies in one clock domain, so you must drive ``core_clk``, ``rx_clk`` and ``spi_sck`` together from one tester clock of at most 25 MHz during shift, with ``rst_n`` high. The lengths below are those of the current layout, and the flow writes each chain's register order to ``scan_chains.txt`` beside the placed database.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - registers
-     - length
-   * - 0 to 10
-     - ``core_clk``
-     - core logic
-     - 243 to 249
-   * - 11, 12
-     - ``core_clk`` behind the BIST clock gate
-     - memory BIST
-     - 232, 233
-   * - 13
-     - ``spi_sck``
-     - SPI front end
-     - 89
-   * - 14, 15
-     - ``rx_clk``
-     - line side of both ports
-     - 183, 171
+Scan chain k shifts in on ``rx_data[k]`` and out on ``tx_data[k]``, one bit per rising edge of its clock. Each chain lies in one clock domain, so you must drive ``core_clk``, ``rx_clk`` and ``spi_sck`` together from one tester clock of at most 25 MHz during shift, with ``rst_n`` high. Chains 0 to 10 hold the core logic, chains 11 and 12 the memory BIST behind its clock gate, chain 13 the SPI front end on ``spi_sck`` and chains 14 and 15 the line side of both ports on ``rx_clk``. Their lengths depend on the layout and are given once, for the layout of the current release, in *Shapinsay-FGX integration notes*, Scan. The flow writes each chain's register order to ``scan_chains.txt`` beside the placed database.
 
 The SPI select flag (``u_select_seen``) is set by ``spi_cs_n`` without a clock and is in no chain.
 
@@ -311,6 +287,6 @@ Requests on one resource
    * - alarm set by the pipeline and host W1C write of the same bit
      - the bit stays set
    * - buffer write (port A) and buffer read (port B)
-     - they never use one address in one cycle, because the egress frame is two fine-grain frames behind the ingress frame
+     - they never use one address in one cycle, because the egress reads a slot only once its ingress frame is written in full, and the ingress cannot write a slot again before the egress frame that reads it has ended (*Shapinsay-FGX specification*, Egress frames)
    * - SPI frame during ``rst_n`` low
-     - the frame is dropped and a read returns zeros
+     - a write whose edge 48 came before ``rst_n`` fell takes place or is dropped; every other frame that overlaps ``rst_n`` low is dropped, and a read returns zeros

@@ -67,7 +67,7 @@ reason = "The SPI request and acknowledge toggles, each through a sync_2ff into 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi.hold_rw", "u_core.u_spi.hold_addr", "u_core.u_spi.hold_wdata", "u_core.u_spi.rdata_q"]
-reason = "SPI request and read-data holding registers, stable from their toggle until the other side has seen it through u_req_sync or u_ack_sync."
+reason = "SPI request and read-data holding registers, stable from their toggle until the other side has seen it through u_req_sync or u_ack_sync. The core takes each request before the next frame's edge 16 while rx_clk is at most 100 MHz, so a holding register never changes while the core reads it."
 
 [[crossing]]
 scheme = "qualified"

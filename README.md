@@ -18,7 +18,7 @@ The figures come from the release 2.1 run (commit `bea6b4b`) unless a row names 
 
 | target | limit | measured | check |
 | --- | --- | --- | --- |
-| throughput, saturation run | at least 995 words per 1000 cycles | 1000 | bench (pass) |
+| throughput, saturation run (the line at the core period, beyond its 100 MHz rating, to measure the core's one word per core cycle) | at least 995 words per 1000 cycles | 1000 | bench (pass) |
 | power-virus length | at most 50,000 core cycles | 49,566 | goals (pass) |
 | bench runs on RTL and both netlists | all pass | 17 of 17 items, gatesim 24 of 24 | bench, gatesim (pass) |
 | coverage | 90% of lines and branches | 99.36% and 98.71% | coverage (pass) |
