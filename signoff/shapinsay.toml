@@ -10,7 +10,7 @@ synth = "$results/synth/1_2_yosys.v"
 odb = "$results/final/6_final.odb"
 gds = "$results/final/6_final.gds"
 
-# Release 2.1 targets of the specification
+# Release 2.2 targets of the specification
 [[goal]]
 figure = "clock_power_mw"
 max = 10.0
