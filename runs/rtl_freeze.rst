@@ -99,3 +99,12 @@ Two RTL changes answer these, with the function at the pins unchanged:
 Equivalence was checked by a reader who had no part in the change (*Shapinsay-FGX design review*, Early match and shared read registers). The new assertions pin each early match and select to the S4 compare that it replaces, and the alarm copy to ``b_addr`` while ``alarm_set`` is high. The bench passed 17 of 17 items on the changed RTL with its assertions on. The forward run at distances 1 to 5 fails copies of the RTL with the distance 1 or distance 4 forwarding removed, now built without the RTL's assertions so that the bench's own compare must catch them, and ``tests/cases/r2_write_back_bound`` still fails its six-cycle copies on the R2 assertion.
 
 A datapath reset requested through ``CONTROL`` during BIST now clears the registers that the BIST compares, so the result of such a run is invalid. The specification says so.
+
+Slot validity after release 2.1
+-------------------------------
+
+On release 2.1's RTL, a line whose ``rx_frame`` markers come early while the fine-grain frames go on unbroken in the payload stopped the egress for good. Such a line is legal, because the core counts words from each marker, and the hunter rightly stays in lock on it. The early markers add overhead words, so the receive payload falls behind the egress, whose timing comes from the transmit FIFO. The hunter made a slot valid at the framing word that starts its ingress frame, so the egress could start a frame on a slot whose positions were still being written, send words of the frame four slots earlier, and, once an egress frame started on a slot that was not valid, stop until the hunter left lock. Only the step from pre-lock to lock restarted it.
+
+The change (``8efb9e6``) makes a slot valid at the framing word that ends its frame in lock or loss, leaves only slots k - 2 and k - 1 valid at a lock, and restarts a stopped mapper, as a lock does, at the next framing word that the hunter processes in lock or loss. A new assertion holds that such a framing word never starts a slot that the running egress has not finished reading. The synthesized netlist has 15,242 cells against 15,269, since the lock no longer sets all four valid bits.
+
+The ``hunt`` run now sends bursts of nine-word ODU0 frames and 3.7 ms of 5848-word frames after its old part. On the RTL before the change it fails from the first burst (egress data where the model expects an idle frame, ``STATUS`` 0x6, no data after the burst, and no restart in the slip). On the changed RTL every run passes, and in the slip the egress stops once and restarts at the next framing word. The assertion that ports A and B never meet on one address did not fire on the old RTL in these runs, because with ``tx_clk`` equal to ``rx_clk`` the distance between the two sides moves in steps of eight overhead words and the ports met only at some starting offsets.

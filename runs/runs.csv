@@ -57,3 +57,7 @@ candidate_2_1 (d25b221),signoff --only ... --record (goals 9 of 9; routing tool:
 release_2_1 (bea6b4b),grt (after the global-route clock pass and the second repair),0.155,0,0.257,0,not run,not measured
 release_2_1 (bea6b4b),eco (extracted, after the shift pass),0.406,0,0.221,0,0,not measured
 release_2_1 (bea6b4b),signoff (OPEN on the routing tool: row alone),0.406,0,0.058 (fast),0,0,393465
+candidate_2_2 (8efb9e6),signoff --only ... --record (goals 9 of 9; routing tool: row open),0.564,0,0.059 (fast),0,not run,393360
+release_2_2 (c7fbe13),grt (after the second repair),0.449,0,0.278,0,not run,not measured
+release_2_2 (c7fbe13),eco (extracted, after the shift pass),0.564,0,0.152,0,0,not measured
+release_2_2 (c7fbe13),signoff (OPEN on the routing tool: row alone),0.564,0,0.059 (fast),0,0,393360

@@ -2,56 +2,57 @@
 
 Shapinsay-FGX is a fine-grain OTN sub-slot aligner and remapper. A line card's OTU2 framer drops one ODU0 of fine-grain tributaries to it and takes one back. The chip finds the fine-grain frame and multiframe, tracks the alignment and overhead of up to 256 sub-slots, and sends them back in a second ODU0 in the order that a calendar programmed over SPI gives. It is an IHP SG13G2 die of 2087 x 2087 um with a 61-pad ring, a 140 MHz core clock, eight SRAM macros and about 13,800 logic cells.
 
-![Routed, sealed layout of release 2.1](runs/release_2_1_layout.png)
+![Routed, sealed layout of release 2.2](runs/release_2_2_layout.png)
 
-The picture is the routed, sealed layout of release 2.1 (Metal2 blue, Metal3 green, Metal4 ochre, Metal5 violet, the top metals of the grid and pads in grey and red, fill left out), from its release run. `runs/ir_map_release_2_1.png` is the IR map of the same run.
+The picture is the routed, sealed layout of release 2.2 (Metal2 blue, Metal3 green, Metal4 ochre, Metal5 violet, the top metals of the grid and pads in grey and red, fill left out), from its release run. `runs/ir_map_release_2_2.png` is the IR map of the same run.
 
 ## Status
 
-Release 2.1 is commit `bea6b4b`, built by one `make signoff NUM_CORES=8` from a clean checkout and recorded in *Release 2.1* (`runs/release_2_1.rst`). It takes back the clock margins that release 2.0 spent on power: a session after the clock tree stage routes the design globally and sizes and balances the tree on those routes, and the routed repair converges in one functional pass. The chip is **not signed off**. Sign-off gives `SIGNOFF OPEN` with 30 checks passing, and the one open item is the routing top-layer row in `signoff/pending`, whose reason starts with `tool:`. Every own check passes, and so do the hand-off views and the planted-fault memory BIST on the final netlist. Every goal of the release is met: the core clock's skew at slow is 0.523 ns (goal 0.56 ns, release 2.0 0.684 ns), sign-off's clock slew 107.9 ps (goal 120 ps, release 2.0 136.5 ps), the clock network draws 8.96 mW (goal 10.0 mW) and the chip 129.92 mW (goal 131.0 mW). The RTL was frozen at `0d53adf` and changed twice since, for the context register stage and for the early forward match with the BIST's use of the datapath's read registers (*RTL freeze*).
+Release 2.2 is commit `c7fbe13`, built by one `make signoff NUM_CORES=8` from a clean checkout and recorded in *Release 2.2* (`runs/release_2_2.rst`). It mends the egress mapper: a buffer slot is valid once its ingress frame has been written in full, and a mapper that has stopped while the hunter is in lock or loss restarts at the next framing word, so early `rx_frame` markers no longer stop the egress for good (*RTL freeze*, Slot validity after release 2.1). The layout was built again from that RTL with release 2.1's flow. The chip is **not signed off**. Sign-off gives `SIGNOFF OPEN` with 30 checks passing, and the one open item is the routing top-layer row in `signoff/pending`, whose reason starts with `tool:`. Every own check passes, and so do the hand-off views and the planted-fault memory BIST on the final netlist. Every goal of the release is met: the core clock's skew at slow is 0.502 ns (goal 0.56 ns), sign-off's clock slew 104.3 ps (goal 120 ps), the clock network draws 9.18 mW (goal 10.0 mW), the chip 130.07 mW (goal 131.0 mW), and setup and hold keep +0.564 and +0.059 ns (goals +0.30 and +0.05 ns). The RTL was frozen at `0d53adf` and changed three times since, for the context register stage, for the early forward match with the BIST's use of the datapath's read registers, and for the slot rule (*RTL freeze*).
 
-To rebuild an earlier release, check out its commit and run its own command: release 2.0 is `27d4e4f` with `make signoff NUM_CORES=8`, release 1.2 (base and IR ECO) is `b25a280` with `make -j2 signoff NUM_CORES=8`, and release 1.1 is the base of that run (`make signoff-base NUM_CORES=8` at `b25a280`, or `make signoff NUM_CORES=8` at `d8eb21a`).
+To rebuild an earlier release, check out its commit and run its own command: release 2.1 is `bea6b4b` and release 2.0 is `27d4e4f`, each with `make signoff NUM_CORES=8`, release 1.2 (base and IR ECO) is `b25a280` with `make -j2 signoff NUM_CORES=8`, and release 1.1 is the base of that run (`make signoff-base NUM_CORES=8` at `b25a280`, or `make signoff NUM_CORES=8` at `d8eb21a`).
 
 ## Targets and results
 
-The figures come from the release 2.1 run (commit `bea6b4b`) unless a row names another run.
+The figures come from the release 2.2 run (commit `c7fbe13`) unless a row names another run.
 
 | target | limit | measured | check |
 | --- | --- | --- | --- |
 | throughput, saturation run (the line at the core period, beyond its 100 MHz rating, to measure the core's one word per core cycle) | at least 995 words per 1000 cycles | 1000 | bench (pass) |
 | power-virus length | at most 50,000 core cycles | 49,566 | goals (pass) |
-| bench runs on RTL and both netlists | all pass | 17 of 17 items, gatesim 24 of 24 | bench, gatesim (pass) |
+| bench runs on RTL and both netlists | all pass | 17 of 17 items, gatesim 24 of 24, with the `hunt` run's bursts and slip of early `rx_frame` markers | bench, gatesim (pass) |
 | coverage | 90% of lines and branches | 99.36% and 98.71% | coverage (pass) |
-| mutants, general and control draws | 85% and 70% | 26 of 30 and 18 of 20 | mutants (pass) |
+| mutants, general and control draws | 85% and 70% | 27 of 30 and 18 of 20 | mutants (pass) |
 | equivalence, RTL match, structure | proved | proved | equiv, rtl, structure (pass) |
-| cells | 62,000 at most | 13,782 logic cells, 15,269 synthesized, 3,493 registers | size (pass) |
+| cells | 62,000 at most | 13,771 logic cells, 15,242 synthesized, 3,494 registers | size (pass) |
 | die outline | at most 4,360,000 um2 | 4,355,569 um2 | goals (pass) |
-| setup at slow, every mode | no negative slack; goal at least +0.30 ns | +0.406 ns (func and bist), +0.545 ns (shift) | slack, goals (pass) |
-| hold at fast, every mode | no negative slack; goal at least +0.05 ns | +0.058 ns | slack, goals (pass) |
-| clock slew, tree, port skew | 150 ps at typical; goal at most 120 ps | 136.5 ps in release 2.0, now 107.9 ps; port skew 0.187 ns | clocks, goals (pass) |
+| setup at slow, every mode | no negative slack; goal at least +0.30 ns | +0.564 ns (func and bist), +2.161 ns (shift) | slack, goals (pass) |
+| hold at fast, every mode | no negative slack; goal at least +0.05 ns | +0.059 ns | slack, goals (pass) |
+| clock slew, tree, port skew | 150 ps at typical; goal at most 120 ps | 104.3 ps (release 2.1: 107.9 ps); port skew 0.182 ns | clocks, goals (pass) |
 | slew, capacitance, fanout | Liberty's limits, and 0.75 ns on the core clock's data in func and bist | met at every mode and corner (28 of 28 items) | electrical (pass) |
 | crossings | every one listed with its structure | 16 of 16 items | crossings (pass) |
 | routing | no violation, signals up to Metal5 | 0 violations; 45 chip pins on their TopMetal2 bond pads | routing (open, `tool:` row) |
 | antennas, DRC, LVS | clean | clean, with density | antenna, drc, lvs (pass) |
-| clock network power, typical corner | at most 10.0 mW | 8.96 mW (release 2.0: 8.88 mW, release 1.2: 22.94 mW) | goals (pass) |
-| power at the virus, typical corner | at most 131.0 mW | 129.92 mW over the traffic window (release 2.0: 129.85 mW) | goals, power (pass) |
-| static IR drop at the virus power | 1.6% per rail; at most 4.65 mV (VSS) and 3.45 mV (VDD) | VSS 0.303% (3.64 mV), VDD 0.239% (2.87 mV), fed at the five bonded pads of each rail | ir, goals (pass; VDD read from the check's VDD item) |
-| IR drop at 1.25 times the virus power | 2% per rail; at most 4.28 mV (VDD) and 5.83 mV (VSS) | VDD 3.56 mV (0.30%), VSS 4.57 mV (0.38%), fed at all ten pads | `make ir-map` (pass) |
-| core clock insertion and skew | 3.5 ns and 0.7 ns; goals 3.15 and 0.56 ns at slow, 0.35 ns of skew at fast | 2.913 and 0.523 ns at slow, 1.288 and 0.268 ns at fast (release 2.0: 3.104 and 0.684, 1.307 and 0.269 ns) | `make check-clock-tree` (pass) |
+| clock network power, typical corner | at most 10.0 mW | 9.18 mW (release 2.1: 8.96 mW, release 1.2: 22.94 mW) | goals (pass) |
+| power at the virus, typical corner | at most 131.0 mW | 130.07 mW over the traffic window (release 2.1: 129.92 mW) | goals, power (pass) |
+| static IR drop at the virus power | 1.6% per rail; at most 4.65 mV (VSS) and 3.45 mV (VDD) | VSS 0.265% (3.18 mV), VDD 0.230% (2.76 mV), fed at the five bonded pads of each rail | ir, goals (pass; VDD read from the check's VDD item) |
+| IR drop at 1.25 times the virus power | 2% per rail; at most 4.28 mV (VDD) and 5.83 mV (VSS) | VDD 3.43 mV (0.29%), VSS 3.99 mV (0.33%), fed at all ten pads | `make ir-map` (pass) |
+| core clock insertion and skew | 3.5 ns and 0.7 ns; goals 3.15 and 0.56 ns at slow, 0.35 ns of skew at fast | 2.849 and 0.502 ns at slow, 1.214 and 0.208 ns at fast (release 2.1: 2.913 and 0.523, 1.288 and 0.268 ns) | `make check-clock-tree` (pass) |
 | starting utilization | 53%, square core | 53.00%, 1300.32 um square | `make check-utilization` (pass) |
 | supply pads | each joined to the core ring | 10 of 10 | `make check-pad-ring` (pass) |
 | scan chains | up to 16, by clock domain | 16 chains, all shift | `make scan-shift` (pass) |
 | reset with four-state cells | no unknown output | none | `make four-state` (pass) |
 | line FIFO with independent resets | proved | proved by k-induction | `make formal` (pass) |
-| power virus | every port group and unit toggles | yes, 98.82% of pins annotated, 130.2 mW by its own report | `make virus-report` (pass) |
+| power virus | every port group and unit toggles | yes, 98.82% of pins annotated, 130.4 mW by its own report | `make virus-report` (pass) |
 | hand-off views | read back | all read back | `make views` (pass) |
 | memory BIST on the final netlist | all eight macros pass; a planted fault is found | pass at zero delay and with SDF at slow and fast; a stuck bit planted in one macro fails and names it | `make bist-gatesim`, `tests/cases/bist_gatesim` (pass) |
-| CI | about 20 minutes | about 10 min on a clean clone of `bea6b4b`, 9 of 9 steps, while the release run was building | `.ci/run` (pass) |
+| CI | about 20 minutes | 288 s on a clean clone of `c7fbe13`, 9 of 9 steps, while the release run was building | `.ci/run` (pass) |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, design review, the reference model and the self-checking testbench, which passes every run on the RTL and on both netlists. The testbench is locked as release 1.2 has it.
+- Specification, interface, design review, the reference model and the self-checking testbench, which passes every run on the RTL and on both netlists. The SPI host and the gate-level benches are locked as release 1.2 has them, and the testbench top, line driver, model and guide carry release 2.2's slip cases.
+- The egress mapper under early `rx_frame` markers. A slot is valid once its ingress frame is written in full, a mapper that has stopped in lock or loss restarts at the next framing word, and the `hunt` run's bursts of short ODU0 frames and 3.7 ms slip fail the RTL before the change and pass after it (*Release 2.2*).
 - The flow from synthesis to a sealed, filled GDS, timed as sign-off times it, with its own data slew bound of 0.75 ns, which sign-off holds on the core clock's data in the functional and BIST modes.
 - The clock network sized for power at the clock tree stage and sized and balanced again on its global routes (`flow/grt_clock.tcl`), before the repairs and detailed routing (*Shapinsay-FGX floorplan and flow*, Clock tree, routing and finishing). Release 2.0's late BIST sinks came from four tree nets that global routing took round the macros at two to three times their estimated length. Such nets are still routed so, but their drivers are now sized on those routes (`make clock-diagnosis`). Every clock and power goal is met.
 - The routed repair in one functional pass and a shift-mode hold pass. Nets over the fanout limit only through their antenna diodes are kept from its design repair, as sign-off leaves diodes out of the fanout count, and the sign-off constraints' slew misses are sized in the same pass.
@@ -59,16 +60,17 @@ Closed:
 - Setup and hold in every mode and corner, the electrical limits, the clock checks and the starting utilization.
 - The early forward match, the BIST's use of the datapath's read registers and the BIST hold of the datapath reset, each reviewed by a reader with no part in it (*Shapinsay-FGX design review*).
 - Every supply pad joined to the core ring, the line FIFO proof, the mutant bar, the power-virus evidence, the memory BIST on the final netlist and the hand-off views.
-- The BIST read path is timed through the macros' functional clock arc, and the integration notes give its slack corrected by the measured arrival difference at the BIST clock pins (+0.605 ns of setup and +1.691 ns of hold at worst).
+- The BIST read path is timed through the macros' functional clock arc, and the integration notes give its slack corrected by the measured arrival difference at the BIST clock pins (+0.665 ns of setup and +1.678 ns of hold at worst).
 
 Open:
 - The routing check counts the chip pins on their TopMetal2 bond pads as signals above Metal5. That row starts with `tool:` in `signoff/pending`, and `scripts/check_signal_layers.py` stands in for it. Signoff 1.6d reports the same 45 shapes on release 1.2 and later.
-- The core clock's skew at slow keeps 37 ps to its goal of 0.56 ns. One register, `u_regs.tx_prov[170]`, hangs directly on a tree level and arrives 0.067 ns before the next sink once extracted, while global routing put it 0.24 ns later, and the extraction reads the early sinks' straight runs 0.1 ns faster than the global routes.
+- The core clock's skew at slow keeps 58 ps to its goal of 0.56 ns, between `u_abuf0`'s read registers at 2.346 ns and the mapper's registers at 2.849 ns. Release 2.1 found the extraction reading the straight clock runs faster than the fitted wire model (*Release 2.1*), which was not measured again on this layout.
+- No run shows buffer ports A and B meeting on one address: on the RTL before the slot change the `hunt` run fails through the egress words, `STATUS` and the missing restarts, while its R1 address assertion did not fire. The new assertion that the ingress never starts a slot that the running egress has not finished reading cannot be reached from the pins while `tx_clk` is `rx_clk` returned. The slip cases were run at `VOTE_DEPTH` 7 outside sign-off only.
 - The SPI clock's first buffer input sees 429 ps of slew at typical behind its pad, and the line clock's leaves up to 212 ps. Sign-off's clock slew counts the registers' clock pins, which are at 34 and 71 ps on those trees, so neither is a miss, but neither tree was sized on its routes.
-- Hold at fast keeps 0.058 ns against the goal of 0.05 ns.
+- Hold at fast keeps 0.059 ns against the goal of 0.05 ns.
 - The IR hot spots along `u_abuf1`'s south edge and beside `u_tx_ctx1` are where they were. Rail taps there were not tried.
 - The slew bound does not reach the line and SPI clocks' data or the shift mode, because their data reaches the output pads, which keep the Liberty's limit.
-- The two BIST scan chains hold 56 and 57 registers against about 267 in the core clock chains (finding E5 of the design review). The macro Liberty has no arc from the BIST clock to the read data, so static timing times the BIST reads from the functional clock pins, and the arrival difference is measured by `scripts/bist_clock_skew.tcl` rather than timed.
+- The two BIST scan chains hold 56 and 57 registers against 265 to 271 in the core clock chains (finding E5 of the design review). The macro Liberty has no arc from the BIST clock to the read data, so static timing times the BIST reads from the functional clock pins, and the arrival difference is measured by `scripts/bist_clock_skew.tcl` rather than timed.
 
 ## Tools
 
@@ -86,7 +88,7 @@ You need these installed tools:
 | `make` | synthesis, floorplan, scan replacement, grid and placement into `build/shapinsay/`, then the picture and the floorplan check |
 | `make finish` | the clock tree, routing and the sealed, filled GDS in `build/shapinsay/final/` |
 | `make own-checks` | the project's own checks on the final views |
-| `make signoff` | everything above; then `signoff run` into `build/signoff/shapinsay` and the own checks on the final views, with the IR map and the core clock's skew and insertion held to release 2.1's goals |
+| `make signoff` | everything above; then `signoff run` into `build/signoff/shapinsay` and the own checks on the final views, with the IR map and the core clock's skew and insertion held to the release's goals |
 | `make clock-diagnosis DIAG_DB=build/shapinsay/final/6_final.odb DIAG_SPEF=build/shapinsay/6_final` | the clock tree of a later database against the tree stage's estimate: latest and earliest sinks with their paths, the nets that changed most, and every clock pin over 100 ps at typical (without `DIAG_SPEF`, a globally routed or placed database is estimated) |
 | `scripts/check_clock_tree.sh build/shapinsay/5_1_grt.odb` | core clock insertion and skew at both corners on any stage's database, on its global routes when it has no wires |
 | `make clock-network STAGE=4_cts` | the clock network of a stage's database by tree and level, with power at the typical corner (add `CLOCK_ACTIVITY=build/signoff/shapinsay/activity/activity.tcl` for the workload's activity) |
@@ -100,7 +102,7 @@ You need these installed tools:
 | `signoff run signoff/shapinsay.toml --early build/shapinsay/3_place.odb --out build/signoff/early` | constraints on the placed database |
 | `bash .ci/run` | everything that CI runs |
 
-A stage runs again only when the content of one of its inputs has changed. `build/` may be a link to a folder elsewhere. The flow's results repeat exactly at a fixed thread count, and the recorded figures in `runs/signoff.csv` come from `NUM_CORES=8`, so run `make signoff NUM_CORES=8` to reproduce them. It took 116 minutes on this machine for release 2.1, most of it in global routing's repair, detailed routing and sign-off.
+A stage runs again only when the content of one of its inputs has changed. `build/` may be a link to a folder elsewhere. The flow's results repeat exactly at a fixed thread count, and the recorded figures in `runs/signoff.csv` come from `NUM_CORES=8`, so run `make signoff NUM_CORES=8` to reproduce them. It took 56 minutes on this machine for release 2.2, most of it in detailed routing and sign-off.
 
 ## Layout of the repository
 
