@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work started, and a
      - A four-frame buffer cannot align sub-slots of multiframe phases 0 and 4 to one egress multiframe, and a reader four frames behind reads the entry being written. Early ``rx_frame`` markers slow the receive payload while the hunter stays in lock, so an egress that counts a slot as valid from the start of its ingress frame reads entries not yet written.
      - high
      - The egress frame runs two fine-grain frames behind the ingress frame, with one offset for all sub-slots set at each restart. Each sub-slot keeps its own phase on egress. A slot is valid only once its ingress frame is written in full, and a mapper that has stopped in lock or loss restarts at the next framing word.
-     - run ``remap`` (phases 0, 4 and 7, remap of source position 255 to egress position 0); run ``hunt`` (a burst of short ODU0 frames and a steady slip of early markers); assertions that buffer ports A and B never use one address in one cycle and that the ingress never starts a slot that the running egress has not finished reading
+     - run ``remap`` (phases 0, 4 and 7, remap of source position 255 to egress position 0); run ``hunt`` (a burst of short ODU0 frames and a steady slip of early markers); assertions that buffer ports A and B never use one address in one cycle and that a framing word processed in lock or loss never starts a slot that the running egress has not finished reading
    * - R2
      - With the buffer offset held in the transmit context, the buffer read falls inside the transmit loop, and read issue to write-back grows to six cycles, past the limit of five.
      - high
@@ -246,3 +246,39 @@ The status below is that of release 1.1 (commit ``d8eb21a``, run record *Release
    * - C1
      - timing of the context stage on the layout
      - pass: setup +0.312 ns at slow, in the transmit loop; the receive loop +0.538 ns, and no S4 path among the five worst
+
+Slot validity
+-------------
+
+The slot rule of release 2.2 (*RTL freeze*, Slot validity after release 2.1) was reviewed in the same way, by a reader with no part in it, given the requirements, the changed specification and the change. The reader bound a monitor into the core that tags every port A write with its ingress frame and follows every egress word to its port B read, and ran it through all twelve bench runs and 38 further runs of early markers, relocks and resets, enables and line clock stops timed at mapper events, with the line between 7.142 and 12.5 ns. Over 116.9 million port B reads and 20,813 stops the two ports never used one address in one cycle, and every read returned an entry of the complete frame that its egress frame reads. A unit bench of the mapper forced each same-cycle coincidence of stops, restarts, locks and framing words, and a proof with abc pdr on a copy with free hunter events showed that a stopped mapper sends only idle frames and that exactly slots k - 2 and k - 1 are valid after a restart. The monitor, the unit bench and the proof each failed a copy that restarts on slot k. The reader found no fault in the RTL and raised the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - status
+   * - V1
+     - The specification said the mapper stops two frames after the return to hunt, but a relock within those two frames restarts it first (a line reset in a slip, then a lock two egress frames after the return).
+     - low
+     - Say "at most two frames, unless a lock restarts it first".
+     - corrected in the specification
+   * - V2
+     - An idle frame that ends in the cycle in which its slot becomes valid leaves the slot valid, against the sentence that every egress frame ends its slot's validity. Nothing changes at the pins, because a stopped mapper ignores validity and every restart writes all four bits.
+     - low
+     - State that a set in the same cycle wins.
+     - corrected in the specification
+   * - V3
+     - The egress MFI steps back at a restart in lock, and the restart takes the egress frame's start from the receive side, against the sentences that the MFI advances by one each frame and that the egress timing does not come from the receive side.
+     - low
+     - State both exceptions.
+     - corrected in the specification
+   * - V4
+     - The new assertion checks only framing words processed in lock or loss. With the mapper held off the FIFO for about a frame by a forced input, a pre-lock frame overwrote the slot that the egress was reading and the assertion stayed silent. No pin sequence holds the mapper that long, because a line reset and a stopped line clock stall both sides together.
+     - low
+     - Check every framing word that starts a slot.
+     - the covered-by column of R1 now states the assertion's reach; the RTL of release 2.2 keeps the narrower assertion, and the wider check is left for the next RTL change
+

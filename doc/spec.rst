@@ -168,15 +168,15 @@ Transmit direction
 Egress frames
 ~~~~~~~~~~~~~
 
-The egress mapper builds the transmit ODU0 frames and, in their payload, egress fine-grain frames of 257 words. The framing word is ``16'hF628`` plus the egress MFI, which advances by one each egress frame. The egress frame timing runs from the transmit FIFO's fill level and not from the receive side.
+The egress mapper builds the transmit ODU0 frames and, in their payload, egress fine-grain frames of 257 words. The framing word is ``16'hF628`` plus the egress MFI, which advances by one each egress frame except at a restart. The egress word timing runs from the transmit FIFO's fill level, and only a restart takes the start of an egress fine-grain frame from the receive side.
 
 The egress frame runs two fine-grain frames behind the ingress frame. The mapper restarts its fine-grain frame on the framing word of the ingress frame in slot k with MFI m in two cases: when the hunter steps from pre-lock to lock, and when the mapper has stopped and the hunter processes that framing word in lock or loss. Its next payload word is then the framing word of an egress frame with MFI m - 2 that reads slot k - 2 (modulo 4 and 8), so the egress frame before it is cut short. Every later egress frame reads the next slot. A return from loss to lock restarts nothing by itself.
 
 A slot becomes valid when its ingress frame has been written in full, which is at the framing word that ends the frame in lock or loss (the one that returns the hunter to hunt included). It stays valid until the egress frame that reads it has ended. At a restart exactly slots k - 2 and k - 1 are valid, since their frames are complete. The mapper is running from a restart until an egress frame starts on a slot that is not valid. ``STATUS.EGRESS_RUNNING`` shows it.
 
-The mapper stops two frames after the hunter has returned to hunt, and also when early ``rx_frame`` markers have slowed the receive payload until the egress reaches a slot whose frame is not yet written. In lock or loss it then restarts at the next framing word, or at the one after it when the stop falls in the same core cycle, so the egress carries data again within two ingress frames. The frames around such a restart are cut short or sent twice. The ingress can never gain a frame on the egress, because ``tx_clk`` is ``rx_clk`` returned and an early marker only removes payload words, so no slot is written again before its egress frame has ended.
+The mapper stops at most two frames after the hunter has returned to hunt, unless a lock restarts it first, and also when early ``rx_frame`` markers have slowed the receive payload until the egress reaches a slot whose frame is not yet written. In lock or loss it then restarts at the next framing word, or at the one after it when the stop falls in the same core cycle, so the egress carries data again within two ingress frames. The frames around such a restart are cut short or sent twice. The ingress can never gain a frame on the egress, because ``tx_clk`` is ``rx_clk`` returned and an early marker only removes payload words, so no slot is written again before its egress frame has ended.
 
-The first egress frame after the core is ready starts at the first payload word of the first transmit ODU0 frame, with MFI 0 and slot 0. Every egress frame, data or idle, ends the validity of its slot when the next egress frame starts, unless that next frame is a restart.
+The first egress frame after the core is ready starts at the first payload word of the first transmit ODU0 frame, with MFI 0 and slot 0. Every egress frame, data or idle, ends the validity of its slot when the next egress frame starts, unless that next frame is a restart or the slot becomes valid in the same cycle.
 
 An egress frame is a data frame when the mapper is running and its slot is valid, and an idle frame otherwise. Every position of an idle frame is ``16'h0000``, and idle frames change no context.
 

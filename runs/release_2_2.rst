@@ -57,7 +57,7 @@ On the changed RTL the run passes. In the slip the egress stops once, and its re
    10957901.0 ns: slip over, 1 egress restarts after a stop, 63 slot races, 1 taken back, 0 unconfirmed
    summary: 1095926 transmit words checked, 1095926 matched, 498705 data words, 186 reads checked
 
-The ``hunt`` run also passes at ``VOTE_DEPTH`` 7, which needed the model's contexts to take a third half. The twelve runs take about 21 s together, the ``hunt`` run about 9 s of it, and its watchdog is 15 ms. The assertion that buffer ports A and B never use one address in one cycle did not fire on the old RTL in these runs or in a 6 ms scratch slip. With ``tx_clk`` equal to ``rx_clk`` the two sides' distance moves in steps of eight overhead words, so the ports meet only from some starting offsets, and no run here starts from one.
+The ``hunt`` run also passes at ``VOTE_DEPTH`` 7, which needed the model's contexts to take a third half. The twelve runs take about 21 s together, the ``hunt`` run about 9 s of it, and its watchdog is 15 ms. The assertion that buffer ports A and B never use one address in one cycle did not fire on the old RTL in these runs or in a 6 ms scratch slip. With ``tx_clk`` equal to ``rx_clk`` the two sides' distance moves in steps of eight overhead words, so whether the ports meet depends on where the two sides start, and these runs did not start where they do.
 
 Results
 -------
@@ -150,7 +150,8 @@ Not done, or noted
 ------------------
 
 - The testbench shows the mend through the egress words, ``STATUS`` and the restarts. The R1 address assertion itself never fired on the old RTL here, so no run shows the two ports meeting.
-- The new assertion, that a framing word in lock or loss never starts a slot that the running egress has not finished reading, can fire only if the ingress gains a frame on the egress, which no pin sequence does while ``tx_clk`` is ``rx_clk`` returned. No run reaches it, and it has been seen to fire only on a scratch RTL made to break it.
+- The new assertion, that a framing word in lock or loss never starts a slot that the running egress has not finished reading, can fire only if the ingress gains a frame on the egress, which no pin sequence does while ``tx_clk`` is ``rx_clk`` returned. No bench run reaches it. It fired on a scratch RTL made to break it and, in the review, with the mapper held off the FIFO for 4 us by a forced input. It does not check frames that start in pre-lock (finding V4 of the design review).
+- The review of the change found no fault in the RTL and four low findings, three sentences of the specification, now corrected, and the reach of the new assertion (*Shapinsay-FGX design review*, Slot validity).
 - The ``hunt`` run was run at ``VOTE_DEPTH`` 7 on a copy of the RTL and model outside sign-off, and the layout and sign-off are of depth 5 only.
 - A mutant survivor in the hunter (``bad_count`` bit 1 held at 0 while pre-lock counts good words) changes nothing that the pins show, since the lock clears ``bad_count``, but it was not proved so.
 - Hold at fast keeps 0.059 ns against its goal of 0.05 ns, and the E5 BIST chains are as before. The SPI and line clock trees were not sized on their routes, as in release 2.1.

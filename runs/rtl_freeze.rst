@@ -107,4 +107,4 @@ On release 2.1's RTL, a line whose ``rx_frame`` markers come early while the fin
 
 The change (``8efb9e6``) makes a slot valid at the framing word that ends its frame in lock or loss, leaves only slots k - 2 and k - 1 valid at a lock, and restarts a stopped mapper, as a lock does, at the next framing word that the hunter processes in lock or loss. A new assertion holds that such a framing word never starts a slot that the running egress has not finished reading. The synthesized netlist has 15,242 cells against 15,269, since the lock no longer sets all four valid bits.
 
-The ``hunt`` run now sends bursts of nine-word ODU0 frames and 3.7 ms of 5848-word frames after its old part. On the RTL before the change it fails from the first burst (egress data where the model expects an idle frame, ``STATUS`` 0x6, no data after the burst, and no restart in the slip). On the changed RTL every run passes, and in the slip the egress stops once and restarts at the next framing word. The assertion that ports A and B never meet on one address did not fire on the old RTL in these runs, because with ``tx_clk`` equal to ``rx_clk`` the distance between the two sides moves in steps of eight overhead words and the ports met only at some starting offsets.
+The ``hunt`` run now sends bursts of nine-word ODU0 frames and 3.7 ms of 5848-word frames after its old part. On the RTL before the change it fails from the first burst (egress data where the model expects an idle frame, ``STATUS`` 0x6, no data after the burst, and no restart in the slip). On the changed RTL every run passes, and in the slip the egress stops once and restarts at the next framing word. The assertion that ports A and B never meet on one address did not fire on the old RTL in these runs, because with ``tx_clk`` equal to ``rx_clk`` the distance between the two sides moves in steps of eight overhead words, so whether the ports meet depends on where the two sides start, and these runs did not start where they do. The change was reviewed by a reader who had no part in it (*Shapinsay-FGX design review*, Slot validity).
