@@ -65,7 +65,7 @@ Closed:
 Open:
 - The routing check counts the chip pins on their TopMetal2 bond pads as signals above Metal5. That row starts with `tool:` in `signoff/pending`, and `scripts/check_signal_layers.py` stands in for it. Signoff 1.6d reports the same 45 shapes on release 1.2 and later.
 - The core clock's skew at slow keeps 58 ps to its goal of 0.56 ns, between `u_abuf0`'s read registers at 2.346 ns and the mapper's registers at 2.849 ns. Release 2.1 found the extraction reading the straight clock runs faster than the fitted wire model (*Release 2.1*), which was not measured again on this layout.
-- No run shows buffer ports A and B meeting on one address: on the RTL before the slot change the `hunt` run fails through the egress words, `STATUS` and the missing restarts, while its R1 address assertion did not fire. The new assertion that the ingress never starts a slot that the running egress has not finished reading cannot be reached from the pins while `tx_clk` is `rx_clk` returned. The slip cases were run at `VOTE_DEPTH` 7 outside sign-off only.
+- No run shows buffer ports A and B meeting on one address: on the RTL before the slot change the `hunt` run fails through the egress words, `STATUS` and the missing restarts, while its R1 address assertion did not fire. The new assertion, that a framing word in lock or loss never starts a slot that the running egress has not finished reading, cannot be reached from the pins while `tx_clk` is `rx_clk` returned, and it leaves frames that start in pre-lock unchecked (*Shapinsay-FGX design review*, Slot validity, V4). The slip cases were run at `VOTE_DEPTH` 7 outside sign-off only.
 - The SPI clock's first buffer input sees 429 ps of slew at typical behind its pad, and the line clock's leaves up to 212 ps. Sign-off's clock slew counts the registers' clock pins, which are at 34 and 71 ps on those trees, so neither is a miss, but neither tree was sized on its routes.
 - Hold at fast keeps 0.059 ns against the goal of 0.05 ns.
 - The IR hot spots along `u_abuf1`'s south edge and beside `u_tx_ctx1` are where they were. Rail taps there were not tried.
