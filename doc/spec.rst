@@ -114,7 +114,7 @@ Each direction keeps a context for each of its 256 sub-slots. ``VOTE_DEPTH`` (D)
      - accepted overhead value
    * - ``loss``
      - 2
-     - consecutive multiframes without the overhead word while aligned
+     - consecutive multiframes without the overhead word while aligned; 3, which only a host write can store, behaves as 2
    * - ``mismatch``
      - 3
      - consecutive multiframes whose overhead value differed from the accepted one, saturating at 7
@@ -146,7 +146,7 @@ A hit is one enabled position of the sub-slot, taken in frame order. It is the f
      - ``loss`` = 0, vote on w[7:0]
    * - aligned
      - m = ``phase``, no overhead
-     - ``loss`` + 1; at 3, ``state`` = hunt, ``loss`` = 0 and the sub-slot's alarm is set; a ``loss`` of 3, which only a host write can store, behaves as 2
+     - ``loss`` + 1; at 3, ``state`` = hunt, ``loss`` = 0 and the sub-slot's alarm is set
    * - any
      - otherwise
      - no change
