@@ -127,18 +127,20 @@ proc pad {name} {
   return $inst
 }
 
-# Supply pads by master, and the filler that the kit needs between two of them
+# Supply pads by master, and the filler that the kit needs beside each of them
+# The kit's Vdd and IOVdd pads carry contacts and TopVia2 so near their edges that they break
+# Cnt.b and TV2.b against an abutting pad, so every supply pad keeps a 1 um filler from its neighbours.
 proc is_supply {name} {
   return [regexp {^sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)$} [[[pad $name] getMaster] getName]]
 }
 set supply_gap 1.0
 
-# Length of a packed run of pads, with a filler only between two supply pads
+# Length of a packed run of pads, with a filler beside every supply pad
 proc run_length {names} {
   global pad_width supply_gap
   set length [expr {[llength $names] * $pad_width}]
   for {set i 1} {$i < [llength $names]} {incr i} {
-    if {[is_supply [lindex $names [expr {$i - 1}]]] && [is_supply [lindex $names $i]]} {
+    if {[is_supply [lindex $names [expr {$i - 1}]]] || [is_supply [lindex $names $i]]} {
       set length [expr {$length + $supply_gap}]
     }
   }
@@ -205,7 +207,7 @@ proc place_run {row names location} {
   global pad_width supply_gap
   set previous ""
   foreach name $names {
-    if {$previous ne "" && [is_supply $previous] && [is_supply $name]} {
+    if {$previous ne "" && ([is_supply $previous] || [is_supply $name])} {
       set location [expr {$location + $supply_gap}]
     }
     place_pad -row $row -location $location [[pad $name] getName]

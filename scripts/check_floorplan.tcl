@@ -125,7 +125,7 @@ foreach {side count} {north 18 east 18 south 9 west 16} {
   check [expr {[llength [dict get $by_side $side]] == $count}] "$count pads on the $side side ([llength [dict get $by_side $side]])"
 }
 
-# Pads in a row must not overlap, and two supply pads need a filler between them
+# Pads in a row must not overlap, and a supply pad needs a filler between it and any other pad
 set supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
 set overlaps {}
 set abutting {}
@@ -142,7 +142,7 @@ dict for {side list} $by_side {
         set space [expr {[$b yMin] - [$a yMax]}]
       }
       if {$space < 0} { lappend overlaps "[$previous getName] [$inst getName]" }
-      if {$space == 0 && [[$previous getMaster] getName] in $supply_masters && [[$inst getMaster] getName] in $supply_masters} {
+      if {$space == 0 && ([[$previous getMaster] getName] in $supply_masters || [[$inst getMaster] getName] in $supply_masters)} {
         lappend abutting "[$previous getName] [$inst getName]"
       }
     }
@@ -150,7 +150,7 @@ dict for {side list} $by_side {
   }
 }
 check [expr {[llength $overlaps] == 0}] "no two pads overlap ([llength $overlaps][expr {[llength $overlaps] ? ": [lindex $overlaps 0]" : ""}])"
-check [expr {[llength $abutting] == 0}] "no two supply pads abut ([llength $abutting][expr {[llength $abutting] ? ": [lindex $abutting 0]" : ""}])"
+check [expr {[llength $abutting] == 0}] "no supply pad abuts another pad ([llength $abutting][expr {[llength $abutting] ? ": [lindex $abutting 0]" : ""}])"
 
 set receive {rx_clk rx_frame vdd_0 vss_0 iovdd_0 iovss_0}
 set transmit {tx_clk tx_frame vdd_1 vss_1 iovdd_1 iovss_1}
