@@ -30,7 +30,7 @@ SDC := flow/shapinsay_common.sdc flow/shapinsay_interfaces.sdc flow/shapinsay_fu
        flow/shapinsay_shift.sdc flow/shapinsay_bist.sdc flow/shapinsay_repair.sdc
 STAGE_COMMON := flow/config.mk flow/load.tcl flow/wire_rc.tcl $(SDC)
 
-.PHONY: clock-diagnosis clock-network final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
+.PHONY: clock-diagnosis clock-network final-image bist-gatesim virus-report pad-table eco views test-views-readback check-signal-layers scan-shift four-state ir-map check-pad-ring check-ring-drc check-utilization check-tm2-br check-clock-tree test-own-checks own-checks signoff cts grt drt finish clock-report formal tcl all synth floorplan scan pdn place image check-floorplan test-check-floorplan ci-place early clean FORCE
 all: place image
 
 # Record a stage's inputs by content, so that a stage reruns only when one of them really changed
@@ -194,6 +194,12 @@ clock-diagnosis:
 check-pad-ring: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && CHECK_DESIGN=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_pad_ring.tcl 2>&1 | tee $(CHECK_LOGS)/check_pad_ring.log
 
+# The kit's main and extra decks on the pad ring cut out of the final GDS, pad cells included
+# Hold the decks to four threads, because the extra deck stopped on a segmentation fault at fifteen.
+check-ring-drc: $(FINAL)/6_final.gds
+	mkdir -p $(CHECK_LOGS) && RING_DRC_GDS=$(FINAL)/6_final.gds RING_DRC_WORK=$(CHECKS)/ring_drc RING_DRC_THREADS=4 \
+	  $${PYTHON_EXE:-python3} scripts/check_ring_drc.py 2>&1 | tee $(CHECK_LOGS)/check_ring_drc.log
+
 check-utilization: $(RESULTS_DIR)/2_floorplan.odb
 	mkdir -p $(CHECK_LOGS) && $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(CHECK_LOGS)/check_utilization.log
 
@@ -205,7 +211,7 @@ check-clock-tree: $(FINAL)/6_final.gds
 	mkdir -p $(CHECK_LOGS) && CHECK_LOG_DIR=$(CHECK_LOGS) scripts/check_clock_tree.sh $(FINAL)/6_final.odb
 
 test-own-checks:
-	for case in rail_taps front_end_fill clock_network clock_diagnosis check_pad_ring check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
+	for case in rail_taps front_end_fill clock_network clock_diagnosis check_pad_ring check_ring_drc check_utilization check_tm2_br check_clock_tree check_signal_layers scan_shift four_state ir_map virus_report line_fifo_proof pad_table bist_gatesim r2_write_back_bound forward_distance; do tests/cases/$$case/run.sh || exit 1; done
 
 # Own checks in one list, each run even when another fails
 own-checks:

@@ -88,7 +88,7 @@ The figures below are those of release 1.1 (*Release 1.1*).
 Pad ring
 --------
 
-A pad is 80 um wide, so a pad row of 1447 um holds 18 pads with 7 um to spare. The kit's supply pads break its rules where two of them abut, so a 1 um filler (``sg13g2_Filler200``) stands between every two supply pads that would otherwise touch, and nowhere else in a packed row. Corner cells and the kit's fillers close the ring, and the chip's pins lie on the bond pads.
+A pad is 80 um wide, so a pad row of 1447 um holds 18 pads with 7 um to spare. The kit's ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadIOVdd`` carry contacts 0.085 um and TopVia2 0.5 um from their edges, so they break Cnt.b (0.18 um) and TV2.b (1.06 um) against an abutting pad. A 1 um filler (``sg13g2_Filler200``) therefore stands between every supply pad and any pad beside it in a packed row, and nowhere else, which leaves the north and east rows 1 um to spare. Corner cells and the kit's fillers close the ring, and the chip's pins lie on the bond pads. Sign-off reads no cut inside a pad, so ``make check-ring-drc`` runs the kit's decks on the ring (see `Own checks`_).
 
 The receive group (``rx_clk``, ``rx_frame``, ``rx_data[15:0]`` and one each of VDD, VSS, IOVDD and IOVSS) and the transmit group are 22 pads each, so neither fits on one side. The floorplan keeps as many of a group on its own side as the row holds and turns the rest round the corner: four receive pads onto the south side at the southeast corner, and four transmit pads onto the west side at the northwest corner. The full sides are packed and centred on the row. On the south and west sides the turned pads are packed against their corner, and the side's own pads are spread evenly over the rest.
 
@@ -302,6 +302,9 @@ Sign-off itself is the ``signoff`` command. These scripts cover the targets that
    * - ``make check-pad-ring``
      - ``scripts/check_pad_ring.tcl``
      - 61 pads, each on its planned side, a VDD and a VSS pad on every side, ``core_clk`` nearest the southwest corner, each core supply pad joined to its core ring
+   * - ``make check-ring-drc``
+     - ``scripts/check_ring_drc.py``
+     - the kit's main and extra decks (``ihp-sg13g2.drc`` and ``sg13g2_maximal.drc``, density aside) find nothing in the pad ring, cut from the final GDS with the pad cells whole and 10 um of the core side beyond them; markers wholly more than 5 um inside the ring are left to sign-off, and markers that the decks also give on a kit cell alone, with its own bond pad, at the same place, are listed as misses
    * - ``make check-tm2-br``
      - ``scripts/check_tm2_br.py``
      - TopMetal2 lines over 5 um wide keep 5 um from TopMetal2 beside them for over 50 um, in the final GDS
