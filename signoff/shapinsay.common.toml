@@ -40,8 +40,8 @@ sdc = ["flow/shapinsay_bist.sdc"]
 # The points are printed by scripts/power_sources.tcl from the final database.
 [power]
 from_ns = "traffic_start_ns"
-sources.VDD = [["TopMetal2", 1797.25, 1094.00], ["TopMetal2", 612.00, 1797.25], ["TopMetal2", 893.00, 289.75], ["TopMetal2", 1295.00, 289.75], ["TopMetal2", 289.75, 842.00]]
-sources.VSS = [["TopMetal2", 1778.00, 688.65], ["TopMetal2", 1010.65, 1778.00], ["TopMetal2", 688.65, 309.00], ["TopMetal2", 1090.65, 309.00], ["TopMetal2", 309.00, 746.65]]
+sources.VDD = [["TopMetal2", 1797.25, 1095.00], ["TopMetal2", 611.00, 1797.25], ["TopMetal2", 893.00, 289.75], ["TopMetal2", 1295.00, 289.75], ["TopMetal2", 289.75, 842.00]]
+sources.VSS = [["TopMetal2", 1778.00, 687.65], ["TopMetal2", 1011.65, 1778.00], ["TopMetal2", 688.65, 309.00], ["TopMetal2", 1090.65, 309.00], ["TopMetal2", 309.00, 746.65]]
 
 # Output pads drive the board's 10 pF, above their Liberty limits
 [[timing.macro_pin]]

@@ -10,7 +10,7 @@ synth = "$results/synth/1_2_yosys.v"
 odb = "$results/final/6_final.odb"
 gds = "$results/final/6_final.gds"
 
-# Release 2.2 targets of the specification
+# Release 2.3 targets of the specification
 [[goal]]
 figure = "clock_power_mw"
 max = 10.0
@@ -34,3 +34,7 @@ min = 0.30
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# Run the kit's extra rules (sg13g2_maximal.drc) on every run
+[decks]
+extra_rules = true
