@@ -61,3 +61,6 @@ candidate_2_2 (8efb9e6),signoff --only ... --record (goals 9 of 9; routing tool:
 release_2_2 (c7fbe13),grt (after the second repair),0.449,0,0.278,0,not run,not measured
 release_2_2 (c7fbe13),eco (extracted, after the shift pass),0.564,0,0.152,0,0,not measured
 release_2_2 (c7fbe13),signoff (OPEN on the routing tool: row alone),0.564,0,0.059 (fast),0,0,393360
+release_2_3 (2984424),grt (after the second repair),0.265,0,0.276,0,not run,not measured
+release_2_3 (2984424),eco (extracted, after the shift pass),0.511,0,0.177,0,0,not measured
+release_2_3 (2984424),signoff (OPEN on the routing tool: row alone),0.511,0,0.053 (fast),0,0,393453
