@@ -47,7 +47,7 @@ The figures come from the release 2.3 run (commit `2984424`) unless a row names 
 | power virus | every port group and unit toggles | yes, 98.82% of pins annotated, 130.5 mW by its own report | `make virus-report` (pass) |
 | hand-off views | read back | all read back | `make views` (pass) |
 | memory BIST on the final netlist | all eight macros pass; a planted fault is found | pass at zero delay and with SDF at slow and fast; a stuck bit planted in one macro fails and names it | `make bist-gatesim`, `tests/cases/bist_gatesim` (pass) |
-| CI | about 20 minutes | 9 of 9 steps in 288 s on a clean clone of `c7fbe13` while the release run was building, and in 310 s on a clean clone of `14b1f2e` | `.ci/run` (pass) |
+| CI | about 20 minutes | 9 of 9 steps on a clean clone of `2984424` while the release run was building, and in 423 s on a clean clone of `834f5b9` | `.ci/run` (pass) |
 
 ## What is closed and what is open
 
